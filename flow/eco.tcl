@@ -116,19 +116,179 @@ proc split_clock_leaves {span_um group_um far_um buffer} {
 }
 
 # ------------------------------------------------------------------------------
+# Clock skew where a report asks for it
+# ------------------------------------------------------------------------------
+
+# Registers and clock gates below a clock pin, through the tree's buffers.
+proc tree_sinks {pin} {
+  set found {}
+  foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+    set inst [get_cells -of_objects $load]
+    if {[string match BUF* [get_property $inst ref_name]]} {
+      set found [concat $found [tree_sinks [get_pins -of_objects $inst -filter "direction == output"]]]
+    } else {
+      lappend found $load
+    }
+  }
+  return $found
+}
+
+# Worst slack in ps of the paths that the arguments of find_timing_paths
+# select; a large number where there are none.
+proc worst_slack {args} {
+  set ends [find_timing_paths {*}$args -group_path_count 1]
+  if {[llength $ends] == 0} { return 1e6 }
+  return [get_property [lindex $ends 0] slack]
+}
+
+# One buffer ahead of a pin, beside the pin's cell.
+proc buffer_ahead {pin buffer} {
+  set net [get_full_name [get_nets -of_objects $pin]]
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  set x [microns [expr {([[$inst getBBox] xMin] + [[$inst getBBox] xMax]) / 2}]]
+  set y [microns [expr {([[$inst getBBox] yMin] + [[$inst getBBox] yMax]) / 2}]]
+  insert_buffer -buffer_cell $buffer -net $net -load_pins [list $pin] -location [list $x $y] \
+    -buffer_name clkbuf_skew -net_name clknet_skew
+}
+
+# A stage gate whose enable is computed late in the cycle meets setup at its
+# clock pin about 110 ps ahead of the flop that launches the enable, because
+# the free branch is padded to the depth of the gated side (release build,
+# runs.csv run 40: _55249_/ENA at -1.4 ps after the far-sink buffers, with
+# 585 ps of setup slack from its registers). Such a gate gets buffers ahead of
+# its clock pin, one at a time up to three, while its enable misses margin_ps
+# and both the paths from its registers and the hold of its enable and its
+# registers keep more than guard_ps.
+proc delay_late_gate_enables {margin_ps guard_ps buffer} {
+  set inserted 0
+  foreach inst [get_cells -filter "ref_name =~ ICG*"] {
+    set name [get_full_name $inst]
+    set enable [get_pins $name/ENA]
+    for {set round 0} {$round < 3} {incr round} {
+      set slack [worst_slack -to $enable -path_delay max]
+      if {$slack >= $margin_ps} break
+      set cells [get_cells -of_objects [tree_sinks [get_pins $name/GCLK]]]
+      set from [worst_slack -from $cells -path_delay max]
+      set hold [expr {min([worst_slack -to $cells -path_delay min], [worst_slack -to $enable -path_delay min])}]
+      if {$from < $guard_ps || $hold < $guard_ps} {
+        puts [format "eco: gate %s enable %.1f ps, left: %.1f ps of setup from its registers, %.1f ps of hold" \
+          $name $slack $from $hold]
+        break
+      }
+      buffer_ahead [get_pins $name/CLK] $buffer
+      incr inserted
+      puts [format "eco: gate %s enable %.1f ps, %.1f ps of setup from its registers, %.1f ps of hold: a buffer ahead of its clock pin" \
+        $name $slack $from $hold]
+    }
+    if {$round > 0} {
+      puts [format "eco: gate %s enable now %.1f ps" $name [worst_slack -to $enable -path_delay max]]
+    }
+  }
+  return $inserted
+}
+
+# Registers of a clock that a port reaches through logic, or that reach a
+# port: the port registers whose clock arrival sign-off holds within 5% of
+# the period of the clock's mean arrival. Scan ports and clocks are left out.
+proc port_registers {} {
+  set cells [dict create]
+  foreach port [get_ports -filter "direction == input"] {
+    set name [get_full_name $port]
+    if {[string match scan_* $name] || [llength [get_clocks -quiet $name]] > 0} continue
+    foreach pin [get_fanout -from $port -endpoints_only -flat] {
+      dict set cells [get_full_name [get_cells -of_objects $pin]] 1
+    }
+  }
+  foreach port [get_ports -filter "direction == output"] {
+    if {[string match scan_* [get_full_name $port]]} continue
+    foreach pin [get_fanin -to $port -startpoints_only -flat] {
+      if {[get_property $pin is_port]} continue
+      dict set cells [get_full_name [get_cells -of_objects $pin]] 1
+    }
+  }
+  return [dict keys $cells]
+}
+
+# The raw input registers hang on a short branch behind their stage gate and
+# arrive 52.4 ps before the pixel clock's mean at SS, against 46.3 ps (5% of
+# the period; run 41). A leaf net whose port registers arrive more than
+# early_ps before the mean, and whose every sink arrives before the mean,
+# gets buffers ahead of its driver, one at a time up to three, until its
+# earliest sink is within target_ps.
+proc delay_early_port_registers {early_ps target_ps buffer} {
+  set ports [port_registers]
+  set inserted 0
+  foreach clock [get_clocks *] {
+    set clock_name [get_full_name $clock]
+    lassign [::clock_arrival::measure $clock_name] name pins means
+    if {![dict exists $means slow]} continue
+    set mean [dict get $means slow]
+    set leaves [dict create]
+    dict for {pin corners} $pins {
+      set cell [sta::get_full_name [$pin instance]]
+      if {$cell ni $ports} continue
+      set late [expr {[sta::time_sta_ui [expr {[dict get $corners slow] - $mean}]]}]
+      if {$late >= -$early_ps} continue
+      dict set leaves [get_full_name [get_nets -of_objects [get_pins [sta::get_full_name $pin]]]] 1
+    }
+    foreach leaf [dict keys $leaves] {
+      set driver [get_pins -of_objects [get_nets $leaf] -filter "direction == output"]
+      for {set round 0} {$round < 3} {incr round} {
+        lassign [::clock_arrival::measure $clock_name] name pins means
+        set mean [dict get $means slow]
+        set earliest 1.0
+        set latest -1.0
+        foreach load [get_pins -of_objects [get_nets $leaf] -filter "direction == input"] {
+          if {![dict exists $pins $load]} continue
+          set late [sta::time_sta_ui [expr {[dict get $pins $load slow] - $mean}]]
+          set earliest [expr {min($earliest, $late)}]
+          set latest [expr {max($latest, $late)}]
+        }
+        if {$earliest >= -$target_ps} break
+        if {$latest >= 0} {
+          puts [format "eco: leaf %s left: a sink arrives %.1f ps after the mean" $leaf $latest]
+          break
+        }
+        set cell [get_full_name [get_cells -of_objects $driver]]
+        set input [get_pins -quiet $cell/A]
+        if {[llength $input] == 0} { set input [get_pins $cell/CLK] }
+        buffer_ahead $input $buffer
+        incr inserted
+        puts [format "eco: leaf %s of %s, earliest %.1f ps from the mean: a buffer ahead of its driver" \
+          $leaf $clock_name $earliest]
+      }
+      if {$round > 0} { puts [format "eco: leaf %s earliest now %.1f ps from the mean" $leaf $earliest] }
+    }
+  }
+  return $inserted
+}
+
+# ------------------------------------------------------------------------------
 # Repair on extracted parasitics
 # ------------------------------------------------------------------------------
 
+# The two clocks have no common period, which each path search would say.
+suppress_message STA 1010
 set_routing_layers -signal [join $plan(signal_layers) -] -clock [join $plan(clock_layers) -]
 remove_fillers
 global_route -start_incremental
 set split [split_clock_leaves 40 20 40 BUFx8_ASAP7_75t_SL]
 puts "eco: $split clock buffers beside far sinks"
+set early [delay_early_port_registers 30 25 BUFx2_ASAP7_75t_L]
+puts "eco: $early clock buffers ahead of early port registers"
+
+# Slew and capacitance limits (release build, run 41: one OR3x1 driving a
+# 78 um net to three pins at 330.6 ps against 320 ps).
+report_check_types -max_slew -max_capacitance -violators
+repair_design
+report_check_types -max_slew -max_capacitance -violators
 
 # Rebuffering needs global routes of the failing nets, which a routed
 # database no longer has (RSZ-0074), so setup is mended by sizing alone.
 repair_timing -setup -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal \
   -skip_pin_swap -skip_last_gasp
+set delayed [delay_late_gate_enables 5 40 BUFx2_ASAP7_75t_L]
+puts "eco: $delayed clock buffers ahead of late-enabled gates"
 # The parasitics are extracted here, so the hold margin is small.
 set hold_margin_ps 5
 repair_timing -hold -hold_margin $hold_margin_ps
@@ -201,10 +361,29 @@ foreach net [dict values $touched] {
 }
 global_route -end_incremental
 
+# The router can still stop on DRT-1231 at a pin whose net kept its wire.
+# That cell's nets then lose their wires too and the route starts again, at
+# most twice more; any other error stops the stage.
 if {$changed > 0} {
   set start [clock seconds]
-  detailed_route -droute_end_iter 64 -verbose 1
-  puts "eco: detailed route of the changes took [expr {[clock seconds] - $start}] s"
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {tee -variable routed {detailed_route -droute_end_iter 64 -verbose 1}} err]} break
+    if {$attempt >= 3 || ![regexp {DRT-1231\] Pin (\S+)/[^/\s]+ does not have access point} $routed -> cell]} {
+      error $err
+    }
+    set inst [[block] findInst $cell]
+    if {$inst eq "NULL"} { error "eco: DRT-1231 names $cell, which the database does not hold" }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        puts "eco: DRT-1231 at $cell: [$net getName] loses its wire"
+      }
+    }
+    puts "eco: detailed route attempt $attempt stopped after [expr {[clock seconds] - $start}] s; routing again"
+  }
+  unset routed
+  puts "eco: detailed route of the changes took [expr {[clock seconds] - $start}] s in $attempt attempt(s)"
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
