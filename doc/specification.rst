@@ -828,10 +828,27 @@ Hold repair
 -----------
 
 Hold is repaired twice. After the tree it is repaired on placement parasitics with a 25 ps margin, which
-covers the change to routed wires. After detailed routing the ECO stage first gives each group of clock sinks that lies more than 40 um
-from its leaf buffer a buffer of its own, because such groups slewed up to 220 ps at TT. It then repairs
-setup by sizing and hold with a 5 ps margin on the extracted parasitics at both corners, and routes only the nets on the changed
-cells again. In both repairs the scan inputs carry their shift-mode budgets and ``scan_en`` is left
+covers the change to routed wires. After detailed routing the ECO stage works on the extracted parasitics
+at both corners, in this order:
+
+1. Each group of clock sinks that lies more than 40 um from its leaf buffer gets a buffer of its own,
+   because such groups slewed up to 220 ps at TT.
+2. A clock leaf whose port registers arrive more than 30 ps before the clock's mean arrival at SS, and
+   none of whose sinks arrives after the mean, gets a buffer ahead of its leaf buffer, up to three, until
+   its earliest sink is within 25 ps. The raw input registers hang on a short branch behind their stage
+   gate and arrived 52.4 ps early against the 46.3 ps port window (5% of the period).
+3. ``repair_design`` mends slew and capacitance limits.
+4. Setup is repaired by sizing only, since rebuffering needs global routes that a routed database lacks.
+5. A clock gate whose enable still misses setup by 5 ps of margin gets a buffer ahead of its clock pin
+   (useful skew), up to three, but only while the paths from its registers keep 40 ps of setup slack and
+   its enable and registers 10 ps of hold slack; the hold repair mends what the buffer takes from hold. The stage gate of the white line buffer's gather address,
+   whose enable comes from ``span_first`` late in the cycle, was the one such gate (-1.4 ps).
+6. Hold is repaired with a 5 ps margin.
+
+Only new and resized cells move in the legalization. The nets on changed cells and on every cell within
+1 um of one lose their wires and are routed again; if the router still stops on a pin without an access
+point (DRT-1231), that cell's nets lose their wires too and the route starts again, at most three
+attempts in all. In both repairs the scan inputs carry their shift-mode budgets and ``scan_en`` is left
 free, so the shift paths from ``scan_in`` and along the chains are repaired in the same session as the
 functional paths.
 

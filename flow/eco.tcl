@@ -156,10 +156,11 @@ proc buffer_ahead {pin buffer} {
 # the free branch is padded to the depth of the gated side (release build,
 # runs.csv run 40: _55249_/ENA at -1.4 ps after the far-sink buffers, with
 # 585 ps of setup slack from its registers). Such a gate gets buffers ahead of
-# its clock pin, one at a time up to three, while its enable misses margin_ps
-# and both the paths from its registers and the hold of its enable and its
-# registers keep more than guard_ps.
-proc delay_late_gate_enables {margin_ps guard_ps buffer} {
+# its clock pin, one at a time up to three, while its enable misses margin_ps,
+# the paths from its registers keep setup_ps and the hold of its enable and
+# its registers keeps hold_ps; the hold repair that follows mends what a
+# buffer takes from hold.
+proc delay_late_gate_enables {margin_ps setup_ps hold_ps buffer} {
   set inserted 0
   foreach inst [get_cells -filter "ref_name =~ ICG*"] {
     set name [get_full_name $inst]
@@ -170,7 +171,7 @@ proc delay_late_gate_enables {margin_ps guard_ps buffer} {
       set cells [get_cells -of_objects [tree_sinks [get_pins $name/GCLK]]]
       set from [worst_slack -from $cells -path_delay max]
       set hold [expr {min([worst_slack -to $cells -path_delay min], [worst_slack -to $enable -path_delay min])}]
-      if {$from < $guard_ps || $hold < $guard_ps} {
+      if {$from < $setup_ps || $hold < $hold_ps} {
         puts [format "eco: gate %s enable %.1f ps, left: %.1f ps of setup from its registers, %.1f ps of hold" \
           $name $slack $from $hold]
         break
@@ -287,7 +288,7 @@ report_check_types -max_slew -max_capacitance -violators
 # database no longer has (RSZ-0074), so setup is mended by sizing alone.
 repair_timing -setup -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal \
   -skip_pin_swap -skip_last_gasp
-set delayed [delay_late_gate_enables 5 40 BUFx2_ASAP7_75t_L]
+set delayed [delay_late_gate_enables 5 40 10 BUFx2_ASAP7_75t_L]
 puts "eco: $delayed clock buffers ahead of late-enabled gates"
 # The parasitics are extracted here, so the hold margin is small.
 set hold_margin_ps 5
