@@ -43,3 +43,6 @@ run,id,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,note
 42,checks-routed-release,f201830,checks,,,,,,,"make checks and checks-bad on the same database and SPEF: scan flush and four-state pass; clk_pix 357.2 ps insertion and 116.1 ps skew (fail), clk_reg 200.4 and 23.5 ps, SLVT 3.4%, root enable +274.7 ps; power 22.60 mW, idle 4.5%, half rate 52.9%, static 9.6%, gated 99.5% (first power run timed out building its model under load, passed when run again); every bad input rejected"
 43,views-routed-release,f201830,views,,,,,,,"make views, views-bad and picture on the same database: VIEWS PASS (48 items), Liberty against flat timing at most 2.7 ps (WC), 2.0 (TC), 1.6 (BC); the truncated LEF rejected; runs/layout_final.png"
 44,signoff-routed-release-record,588b4a9,signoff,-12.0,-13.4,0.9,,0,7388.5,"whole signoff run with --record on run 41's GDS after the crossing entry and pending rows: SIGNOFF OPEN, 24 passed; open slack, clocks, electrical, each on a pending row; figures written to runs/signoff.csv (release-build.rst)"
+45,eco-trial-skew,aa2a3c9,6_eco,8.8,0.0,5.7,,,7392.3,"the ECO's steps up to the reroute on run 40's routed database, four threads, with a unit error in the late-enable gate step's guards that let it buffer _55249_ (fixed in aa2a3c9): 20 far-sink buffers, one buffer ahead of the raw input registers' leaf (-41.0 to -23.4 ps from the mean), repair_design mended the one slew net, the gate buffer took _55249_/ENA from -1.4 to +17.2 ps, 2 hold buffers; clk_pix 247.2 to 345.1 ps, spread 97.9 (eco-closure.rst)"
+46,eco-trial-balance,aa2a3c9,6_eco,-4.8,,6.7,,,,"as run 45 with the correct guards plus a leaf-balancing step (runs/eco-balance-trial.tcl): 114 buffers ahead of early leaves in three rounds moved the clk_pix spread only from 97.9 to 97.3 ps (98.0 without derates, 251.8 to 349.8) and cost setup (-4.8 ps at consume); the step was set aside (eco-closure.rst)"
+47,release-eco-first,aa2a3c9,6_eco,-1.4,,,,,,"ECO stage of make signoff THREADS=10 on run 40's build: its hold guard of 40 ps skipped the gate _55249_ (18.9 ps of hold), leaving -1.4 ps; 95 cells changed and 2,252 nets to reroute (2,002 beside them); stopped by hand in its detailed route after 12 minutes to take the corrected guard (eco-closure.rst)"
