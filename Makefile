@@ -116,8 +116,17 @@ grt: cts
 route: grt
 	$(call stage,5_route,$(STAMPS)/5_1_grt $(COMMON) flow/route.tcl $(FUNC_SDC),$(BUILD)/5_route.odb,$(OPENROAD) flow/route.tcl)
 
+# A detailed route that stops on DRT-1231 lists the cells it names
+# (6_eco_access.txt, flow/eco.tcl), and the stage runs again in a fresh
+# session, up to three attempts, while each stop lists something new.
 eco: route
-	$(call stage,6_eco,$(STAMPS)/5_route $(COMMON) flow/eco.tcl $(FUNC_SDC),$(BUILD)/6_eco.odb,$(OPENROAD) flow/eco.tcl)
+	$(call stage,6_eco,$(STAMPS)/5_route $(COMMON) flow/eco.tcl $(FUNC_SDC),$(BUILD)/6_eco.odb,( \
+	  for attempt in 1 2 3; do \
+	    listed=$$(cat $(BUILD)/6_eco_access.txt 2>/dev/null | sha256sum); \
+	    $(OPENROAD) flow/eco.tcl && exit 0; \
+	    [ $$attempt -lt 3 ] && [ "$$(cat $(BUILD)/6_eco_access.txt 2>/dev/null | sha256sum)" != "$$listed" ] || exit 1; \
+	    echo "6_eco: attempt $$attempt stopped on DRT-1231; again with the listed cells"; \
+	  done; exit 1 ))
 
 # Each Liberty corner and each mode's SDC is written in a session of its own.
 VIEW_CORNERS := WC TC BC

@@ -325,66 +325,63 @@ foreach inst [[block] getInsts] {
   }
 }
 
-# A new or moved cell can take the only access point of a pin beside it, and
-# the router then stops with DRT-1231 on a net that kept its wire (release
-# build, run 40, u_prev_fifo.entries[26][6]/SI). The nets of every cell within
-# 1 um of a changed cell are rerouted too.
-set reach [dbu 1.0]
-set areas {}
-foreach inst [[block] getInsts] {
-  set name [$inst getName]
-  if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
-  if {[dict exists $before $name] && [dict get $before $name] eq [signature $inst]} continue
-  set box [$inst getBBox]
-  lappend areas [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-    [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+# The router can stop on DRT-1231 (a pin without an access point) at a cell
+# that the ECO did not touch, in a later pass where it rips up that cell's
+# routed nets (release build: u_prev_fifo.entries[26][6]/SI in runs.csv runs
+# 40 and 48, and u_white_lines.u_white_line1.word[49]/SE in run 48). The
+# nets of every cell within 1 um of a changed cell were rerouted too in run
+# 48, and the same pin failed; a second detailed_route in the same session
+# reused the first one's pin access and could not mend it. So a failed
+# attempt lists the cells that the router named in 6_eco_access.txt, with
+# the routed database's stamp, and the stage runs again in a fresh session,
+# in which those cells' nets lose their wires from the start.
+set access_file [file join $::env(BUILD) 6_eco_access.txt]
+set route_stamp [string trim [exec cat [file join $::env(BUILD) stamps 5_route]]]
+set listed {}
+if {[file exists $access_file]} {
+  set lines [split [string trim [exec cat $access_file]] "\n"]
+  if {[lindex $lines 0] eq "route $route_stamp"} { set listed [lrange $lines 1 end] }
 }
 set neighbours 0
-foreach inst [[block] getInsts] {
-  set box [$inst getBBox]
-  foreach area $areas {
-    lassign $area x0 y0 x1 y1
-    if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $touched [$net getName]]} {
-        dict set touched [$net getName] $net
-        incr neighbours
-      }
+foreach cell $listed {
+  set inst [[block] findInst $cell]
+  if {$inst eq "NULL"} { error "eco: $access_file names $cell, which the database does not hold" }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $touched [$net getName]]} {
+      dict set touched [$net getName] $net
+      incr neighbours
     }
-    break
   }
 }
-puts "eco: $changed cells new or changed, [dict size $touched] nets to reroute ($neighbours beside them)"
+puts "eco: [llength $listed] cells listed by earlier DRT-1231 stops"
+puts "eco: $changed cells new or changed, [dict size $touched] nets to reroute ($neighbours on listed cells)"
 
 foreach net [dict values $touched] {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 global_route -end_incremental
 
-# The router can still stop on DRT-1231 at a pin whose net kept its wire.
-# That cell's nets then lose their wires too and the route starts again, at
-# most twice more; any other error stops the stage.
+# A DRT-1231 stop lists the cells it names for the next attempt (above); any
+# other error stops the stage.
 if {$changed > 0} {
   set start [clock seconds]
-  for {set attempt 1} {1} {incr attempt} {
-    if {![catch {tee -variable routed {detailed_route -droute_end_iter 64 -verbose 1}} err]} break
-    if {$attempt >= 3 || ![regexp {DRT-1231\] Pin (\S+)/[^/\s]+ does not have access point} $routed -> cell]} {
-      error $err
+  if {[catch {tee -variable routed {detailed_route -droute_end_iter 64 -verbose 1}} err]} {
+    set cells {}
+    foreach {line cell} [regexp -all -inline {DRT-1231\] Pin (\S+)/[^/\s]+ does not have access point} $routed] {
+      lappend cells $cell
     }
-    set inst [[block] findInst $cell]
-    if {$inst eq "NULL"} { error "eco: DRT-1231 names $cell, which the database does not hold" }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        puts "eco: DRT-1231 at $cell: [$net getName] loses its wire"
-      }
+    if {[llength $cells] > 0} {
+      set out [open $access_file w]
+      puts $out "route $route_stamp"
+      foreach cell [lsort -unique [concat $listed $cells]] { puts $out $cell }
+      close $out
+      puts "eco: DRT-1231 after [expr {[clock seconds] - $start}] s at [join [lsort -unique $cells] {, }]; listed in $access_file"
     }
-    puts "eco: detailed route attempt $attempt stopped after [expr {[clock seconds] - $start}] s; routing again"
+    error $err
   }
   unset routed
-  puts "eco: detailed route of the changes took [expr {[clock seconds] - $start}] s in $attempt attempt(s)"
+  puts "eco: detailed route of the changes took [expr {[clock seconds] - $start}] s"
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
