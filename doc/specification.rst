@@ -845,10 +845,11 @@ at both corners, in this order:
    whose enable comes from ``span_first`` late in the cycle, was the one such gate (-1.4 ps).
 6. Hold is repaired with a 5 ps margin.
 
-Only new and resized cells move in the legalization. The nets on changed cells and on every cell within
-1 um of one lose their wires and are routed again; if the router still stops on a pin without an access
-point (DRT-1231), that cell's nets lose their wires too and the route starts again, at most three
-attempts in all. In both repairs the scan inputs carry their shift-mode budgets and ``scan_en`` is left
+Only new and resized cells move in the legalization. The nets on changed cells lose their wires and are
+routed again. If the router stops on a pin without an access point (DRT-1231) at a cell that the ECO did
+not touch, the stage lists the cells that it names and runs again in a fresh session, in which their nets
+lose their wires from the start, at most three attempts in all; a second route in the same session reuses
+the first one's pin access and stopped on the same pin. In both repairs the scan inputs carry their shift-mode budgets and ``scan_en`` is left
 free, so the shift paths from ``scan_in`` and along the chains are repaired in the same session as the
 functional paths.
 
