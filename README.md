@@ -24,9 +24,15 @@ The finish stage was then run on the routed database before the ECO, and the who
 GDS in both modes (run 41, commit f201830) ended SIGNOFF FAIL with 21 checks passed, of which the unlisted
 reset resynchronizer and stale pending rows were mended. Run again with the mended configuration and
 `--record` (run 44, commit 588b4a9), it ended **SIGNOFF OPEN: 24 passed; open: slack, clocks, electrical**,
-every failing item on a row of signoff/pending with its cause. The grid now meets the 2% static drop, DRC
-is clean and hold passes in every mode. The ECO's fix for
-DRT-1231 (commit fe2c09d) has not been run through a whole ECO, so release 1.0 is not made.
+every failing item on a row of signoff/pending with its cause. The grid meets the 2% static drop, DRC
+is clean and hold passes in every mode. Those are the latest sign-off figures.
+
+The ECO stage now also delays the raw input registers' clock leaves, buffers the one slow net and gives the
+late-enabled stage gate `_55249_` a later clock (commits aa2a3c9, c31eba5). Before its reroute, its timer
+read +8.8 ps of setup and +5.7 ps of hold on the routed database (run 45), but its reroute stopped on
+DRT-1231 again (run 48, at the pin of run 40 and one more) after 1 h 56 min. The stage now retries in a
+fresh session with the named cells' nets unrouted (commit 63db1af; runs/eco-closure.rst); that retry
+(run 49) was started and its result is not in this commit. Release 1.0 is not made.
 
 **RTL freeze is declared** on the RTL of commit c06d9bd. One change came after it, with a failing test as its
 reason: the previous-white port keeps a frame start that a pixel reset finds parked (doc/design_review.rst,
@@ -49,7 +55,7 @@ the bench figures from the same sign-off runs.
 | Size | about 35,000 cells with scan (ceiling 70,000) | 34,667 synthesized | sign-off size, run 41 | within the ceiling |
 | Line and branch coverage | at least 90% each | 100% of lines, 99.4% of branches | sign-off coverage, run 41 | met |
 | Mutants | 26 of 30, 14 of 20 in control | 100% and 100% | sign-off mutants, run 41 | met |
-| Setup, both modes, SS | no negative slack | -12.0 ps at 2 endpoints (-1.4 ps at one gate enable in the unfinished ECO's timer) | sign-off slack, run 41 | missed |
+| Setup, both modes, SS | no negative slack | -12.0 ps at 2 endpoints (+8.8 ps in the ECO's timer before its unfinished reroute, run 45) | sign-off slack, run 41 | missed |
 | Hold, both modes, SS and FF | no negative slack | met | sign-off slack, run 41 | met |
 | Clock-pin slew at TT | at most 60 ps | 163.5 ps on 26 of 9,465 pins | sign-off clocks, run 41 | missed |
 | Port-register skew, clk_pix | within 5% of the period (46.3 ps) | 52.4 ps, 12 of 85 port registers | sign-off clocks, run 41 | missed |
@@ -93,16 +99,22 @@ Closed:
 - The project's own checks on the routed database with its SPEF, and their bad-input runs (run 42).
 
 Open:
-- The ECO stage: it stopped with DRT-1231 in its third routing pass; the fix (neighbouring nets rerouted
-  too) is committed but not run through. Its reroute costs about as much as the first passes of a full route.
-- Setup: -12.0 ps at two endpoints launched from flops at the end of a 110 um clock leaf; the ECO's
-  far-sink buffers remove that cause, leaving one stage-gate enable at -1.4 ps whose enable is computed in
-  the same cycle from `span_first` (an RTL change computing it a cycle earlier was not made).
-- Clock tree: clock-pin slew at TT (26 pins, addressed by the ECO), the raw input port registers early by
-  52.4 ps against the 46.3 ps port window, and the clk_pix tree at 357.2 ps insertion and 116.1 ps skew.
-- Electrical: three pins at up to 330.6 ps slew against 320 ps behind one OR3x1 driving 78 um.
+- The ECO stage: its reroute stopped on DRT-1231 in runs 40 and 48 (the same pin both times); the fresh-session
+  retry of commit 63db1af has not run to its end (run 49). Its reroute costs about as much as the first passes
+  of a full route (pass 0 about 51 min, pass 1 about 46 min at ten threads), so the incremental reroute that
+  the closure asked for is not met.
+- Setup: -12.0 ps at two endpoints in the latest sign-off (run 41); the ECO's far-sink buffers and its buffer
+  ahead of the stage gate `_55249_` read +8.8 ps in its own timer before the reroute (run 45), not yet judged.
+- Clock tree: clock-pin slew at TT (26 pins), the raw input port registers early by 52.4 ps against the 46.3 ps
+  port window, and the clk_pix tree at 357.2 ps insertion and 116.1 ps skew (run 42). The ECO's buffers address
+  the first two; the skew stays a miss after four attempts (the fourth, a leaf-balancing step in the ECO, moved
+  the spread from 97.9 to 97.3 ps in run 46 and was set aside).
+- Electrical: three pins at up to 330.6 ps slew against 320 ps behind one OR3x1 driving 78 um; the ECO's
+  `repair_design` buffers that net, not yet judged.
 - Detailed routing takes 2 h 58 min at ten threads; the clustered tree buffers were not its cause
   (runs/route-runtime.rst), and the cause is still open.
+- Finding 7 (a placement that follows the data flow) was not tried: global route uses 10.75% of the routing
+  resources with no overflow (run 40), so it cannot judge the change, and only a detailed route of about 3 h can.
 - Release 1.0 (a clean `make signoff` start to end with a `--release` run) is not made.
 
 ## Using the repository
@@ -122,7 +134,7 @@ through placement with the constraint and supply checks, the floorplan check and
 | `make views` | every hand-off view (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, the SDC of each mode, the model) read back in fresh sessions, and the Liberty compared with flat timing |
 | `make views-bad` | the read-back on a copy of the views with a truncated LEF, which must fail |
 | `make picture` | the final layout picture (build/blanding_tnr/layout_final.png) |
-| `make signoff` | every stage to GDS, then the whole `signoff run`, the project's checks and their bad-input runs (run 40 took 3 h 33 min to the routed database at ten threads, and its ECO 1 h 40 min before it stopped) |
+| `make signoff` | every stage to GDS, then the whole `signoff run`, the project's checks and their bad-input runs (run 40 took 3 h 33 min to the routed database at ten threads; the ECO's reroute stopped on DRT-1231 after 1 h 40 min in run 40 and 1 h 56 min in run 48) |
 | `make checks`, `make checks-bad` | scan flush, four-state check, physical report and power, and their bad-input runs |
 
 Databases are saved after every stage in build/blanding_tnr. The build folder is meant to be a link to a
