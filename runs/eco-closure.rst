@@ -140,3 +140,23 @@ those cells' nets lose their wires from the start; the neighbour reroute
 is gone. For run 49 the list was written from run 48's log with the same
 pattern that the stage uses, since run 48's code retried in its own
 session instead.
+
+Run 49 (commit 63db1af, ``make eco THREADS=10`` in the same folder) made
+the same changes before its reroute and unrouted the ten nets of the two
+listed cells::
+
+    eco: 2 cells listed by earlier DRT-1231 stops
+    eco: 95 cells new or changed, 262 nets to reroute (10 on listed cells)
+
+It was started at the end of this pass, and its result is not recorded
+here.
+
+6. What stays open
+------------------
+
+No rerouted database of the ECO has been judged by sign-off, so the
+latest sign-off figures are still run 41's (setup -12.0 ps, clock-pin
+slew 163.5 ps at TT, port-register skew 52.4 ps, three slew pins), each on
+its pending row with the ECO's figure before the reroute. The pixel tree's
+skew (97.9 ps in the ECO's timer against 80 ps) stays a miss after four
+attempts.

@@ -47,3 +47,4 @@ run,id,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,note
 46,eco-trial-balance,aa2a3c9,6_eco,-4.8,,6.7,,,,"as run 45 with the correct guards plus a leaf-balancing step (runs/eco-balance-trial.tcl): 114 buffers ahead of early leaves in three rounds moved the clk_pix spread only from 97.9 to 97.3 ps (98.0 without derates, 251.8 to 349.8) and cost setup (-4.8 ps at consume); the step was set aside (eco-closure.rst)"
 47,release-eco-first,aa2a3c9,6_eco,-1.4,,,,,,"ECO stage of make signoff THREADS=10 on run 40's build: its hold guard of 40 ps skipped the gate _55249_ (18.9 ps of hold), leaving -1.4 ps; 95 cells changed and 2,252 nets to reroute (2,002 beside them); stopped by hand in its detailed route after 12 minutes to take the corrected guard (eco-closure.rst)"
 48,release-eco-second,c31eba5,6_eco,,,,,,,"ECO stage of make signoff THREADS=10 on run 40's build: 20 far-sink buffers, 2 buffers ahead of the raw input registers' leaves (-41.0 and -39.1 to -23.4 and -20.9 ps from the mean), 1 slew buffer, 1 buffer ahead of _55249_ (enable -1.4 to +17.2 ps), 3 hold buffers; 95 cells changed, 2,279 nets rerouted with the 1 um neighbours; passes 0 and 1 ended at 4,817 and 1,358 violations, pass 2 stopped on DRT-1231 at u_prev_fifo.entries[26][6]/SI and u_white_line1.word[49]/SE after 1 h 56 min; the same-session retry recomputed the same pin access and was stopped by hand (eco-closure.rst)"
+49,release-eco-third,63db1af,6_eco,,,,,,,"ECO stage (make eco THREADS=10) on run 40's build with the two cells of run 48's DRT-1231 stops listed: the same clock, slew and hold changes as run 48, 95 cells changed and 262 nets rerouted (10 on the listed cells); started at the end of this pass, its result is not recorded (eco-closure.rst)"
