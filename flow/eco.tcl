@@ -335,12 +335,31 @@ foreach inst [[block] getInsts] {
 # attempt lists the cells that the router named in 6_eco_access.txt, with
 # the routed database's stamp, and the stage runs again in a fresh session,
 # in which those cells' nets lose their wires from the start.
+#
+# The cells that stopped the release build's ECO (runs 40 and 48, the same
+# routed database) are listed here as well, so that a build whose route
+# repeats that database does not spend an attempt on them: the flow's
+# stages up to global route gave the same figures at ten and fourteen
+# threads (runs 40 and 50). Run 49 routed their nets through its first two
+# passes with them unrouted from the start. A cell of this list that the
+# database does not hold is reported and skipped.
+set known_stops {
+  {u_prev_fifo.entries\[26\]\[6\]$_DFF_P_}
+  {u_white_lines.u_white_line1.word\[49\]$_DFF_P_}
+}
 set access_file [file join $::env(BUILD) 6_eco_access.txt]
 set route_stamp [string trim [exec cat [file join $::env(BUILD) stamps 5_route]]]
 set listed {}
 if {[file exists $access_file]} {
   set lines [split [string trim [exec cat $access_file]] "\n"]
   if {[lindex $lines 0] eq "route $route_stamp"} { set listed [lrange $lines 1 end] }
+}
+foreach cell $known_stops {
+  if {[[block] findInst $cell] eq "NULL"} {
+    puts "eco: known DRT-1231 cell $cell is not in this database, skipped"
+  } elseif {[lsearch -exact $listed $cell] < 0} {
+    lappend listed $cell
+  }
 }
 set neighbours 0
 foreach cell $listed {

@@ -20,7 +20,7 @@ run,id,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,note
 19,signoff-run-1,2f0c213,signoff,-26.8,,-43.4,,70,6930.3,"whole signoff run on run 17's GDS, both modes: SIGNOFF FAIL with 19 checks passed; four nets open from the ECO's flavour swaps, constant outputs and unread inputs not yet listed, an unmatched shift-mode crossing entry, slack, clocks, ir and drc (signoff-first-runs.rst)"
 20,signoff-run-2,d281bb9,signoff,-26.9,,-43.4,,70,6930.3,"whole signoff run after the ECO keeps the wires and the allow lists: routing, lvs, parasitics, structure and crossings pass; slack (setup -26.9 ps at one gate enable, hold -7.5 ps func and -43.4 ps shift), clocks (slew 142.2 ps at TT), ir (6.75%) and drc (70 M6.W.2) fail and are pending"
 21,signoff-pending-check,36ea778,signoff,-26.9,,-43.4,,,,"signoff run --only slack,clocks with the new pending rows: both checks OPEN, so the rows match what run 20 failed"
-22,ci-dry-run-signoff,d281bb9,3_place,-6.5,-20.4,-15.4,,,6200.6,".ci/run in a fresh copy with an empty HOME at THREADS=4 SIGNOFF_CORES=3 (with the new allow lists and crossing entries): 28 passed in 1345 s"
+22,ci-dry-run-signoff,d281bb9,3_place,-6.5,-20.4,-15.4,,,6200.6,.ci/run in a fresh copy with an empty HOME at THREADS=4 SIGNOFF_CORES=3 (with the new allow lists and crossing entries): 28 passed in 1345 s
 23,bench-after-resync-fix,5ed4eda,signoff,,,,,,,"signoff run --only lock,design,bench,coverage,mutants on the RTL with the parked-start fix: 5 passed; 11 bench runs, branch coverage 511 of 514, mutants 30 of 30 and 20 of 20 in control (no survivor); +test=resync failed on the frozen RTL before the fix"
 24,ir-layer-analysis,285d24f,signoff,,,,,,,"sign-off's IR script of run 20 run again with one layer group at near zero resistance, VDD: worst 47.3 mV; without the mesh 30.1, M5 20.8, rails 33.0, V1-V4 35.6, M6 34.9, V5-V7 45.9, V8 46.9 mV (power-grid.rst)"
 25,ir-grid-m7-wide,285d24f,signoff,,,,,,,"grid with 0.544 um M7 and M8/M9 at 5.4 um laid by pdngen on run 17's final database: VDD 1.10% at the old feed points, 1.05% (VSS 0.88%) at the bump grid; V6.M7.AUX.2 on every V6 cut (power-grid.rst)"
@@ -47,4 +47,4 @@ run,id,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,note
 46,eco-trial-balance,aa2a3c9,6_eco,-4.8,,6.7,,,,"as run 45 with the correct guards plus a leaf-balancing step (runs/eco-balance-trial.tcl): 114 buffers ahead of early leaves in three rounds moved the clk_pix spread only from 97.9 to 97.3 ps (98.0 without derates, 251.8 to 349.8) and cost setup (-4.8 ps at consume); the step was set aside (eco-closure.rst)"
 47,release-eco-first,aa2a3c9,6_eco,-1.4,,,,,,"ECO stage of make signoff THREADS=10 on run 40's build: its hold guard of 40 ps skipped the gate _55249_ (18.9 ps of hold), leaving -1.4 ps; 95 cells changed and 2,252 nets to reroute (2,002 beside them); stopped by hand in its detailed route after 12 minutes to take the corrected guard (eco-closure.rst)"
 48,release-eco-second,c31eba5,6_eco,,,,,,,"ECO stage of make signoff THREADS=10 on run 40's build: 20 far-sink buffers, 2 buffers ahead of the raw input registers' leaves (-41.0 and -39.1 to -23.4 and -20.9 ps from the mean), 1 slew buffer, 1 buffer ahead of _55249_ (enable -1.4 to +17.2 ps), 3 hold buffers; 95 cells changed, 2,279 nets rerouted with the 1 um neighbours; passes 0 and 1 ended at 4,817 and 1,358 violations, pass 2 stopped on DRT-1231 at u_prev_fifo.entries[26][6]/SI and u_white_line1.word[49]/SE after 1 h 56 min; the same-session retry recomputed the same pin access and was stopped by hand (eco-closure.rst)"
-49,release-eco-third,63db1af,6_eco,,,,,,,"ECO stage (make eco THREADS=10) on run 40's build with the two cells of run 48's DRT-1231 stops listed: the same clock, slew and hold changes as run 48, 95 cells changed and 262 nets rerouted (10 on the listed cells); started at the end of this pass, its result is not recorded (eco-closure.rst)"
+49,release-eco-third,63db1af,6_eco,,,,,,,"ECO stage (make eco THREADS=10) on run 40's build with the two cells of run 48's DRT-1231 stops listed: the same clock, slew and hold changes as run 48, 95 cells changed and 262 nets rerouted (10 on the listed cells); pass 0 ended with 1,688 violations about an hour in and pass 1 stood at 80% with 1,307, so the listed cells' nets routed in both passes; the machine was replaced before pass 2 and the build folder went with it, so no result (eco-closure.rst)"
