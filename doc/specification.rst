@@ -849,9 +849,10 @@ Only new and resized cells move in the legalization. The nets on changed cells l
 routed again. If the router stops on a pin without an access point (DRT-1231) at a cell that the ECO did
 not touch, the stage lists the cells that it names and runs again in a fresh session, in which their nets
 lose their wires from the start, at most three attempts in all; a second route in the same session reuses
-the first one's pin access and stopped on the same pin. The two cells at which the release build's ECO
-stopped (``u_prev_fifo`` entry 26 bit 6 and ``u_white_line1`` word 49) are listed in ``flow/eco.tcl`` from the
-start, so a route that repeats that database does not spend an attempt on them. In both repairs the scan inputs carry their shift-mode budgets and ``scan_en`` is left
+the first one's pin access and stopped on the same pin. The four cells at which the release build's ECO
+stopped (``u_prev_fifo`` entry 26 bit 6, ``u_white_line1`` word 49, ``histogram`` bit 356 and ``u_spatial``
+operand 16 bit 7) are listed in ``flow/eco.tcl`` from the start, so a route that repeats that database does
+not spend an attempt on them. In both repairs the scan inputs carry their shift-mode budgets and ``scan_en`` is left
 free, so the shift paths from ``scan_in`` and along the chains are repaired in the same session as the
 functional paths.
 

@@ -336,16 +336,21 @@ foreach inst [[block] getInsts] {
 # the routed database's stamp, and the stage runs again in a fresh session,
 # in which those cells' nets lose their wires from the start.
 #
-# The cells that stopped the release build's ECO (runs 40 and 48, the same
-# routed database) are listed here as well, so that a build whose route
-# repeats that database does not spend an attempt on them: the flow's
-# stages up to global route gave the same figures at ten and fourteen
-# threads (runs 40 and 50). Run 49 routed their nets through its first two
-# passes with them unrouted from the start. A cell of this list that the
-# database does not hold is reported and skipped.
+# The cells that stopped the release build's ECO are listed here as well,
+# so that a build whose route repeats that database does not spend an
+# attempt on them: the first two from runs 40 and 48, the last two from
+# the first attempt of run 50, whose stages up to the route gave the same
+# figures at fourteen threads as run 40 at ten. Runs 49 and 50 routed the
+# nets of the cells listed at their start through passes 0 and 1 without a
+# stop at them. The stops are not a missing access point: a fresh
+# pin_access on the routed database gave these pins the same preferred
+# access points as the route had saved (run 51). A cell of this list that
+# the database does not hold is reported and skipped.
 set known_stops {
   {u_prev_fifo.entries\[26\]\[6\]$_DFF_P_}
   {u_white_lines.u_white_line1.word\[49\]$_DFF_P_}
+  {histogram\[356\]$_DFF_P_}
+  {u_spatial.operand_q\[16\]\[7\]$_DFF_P_}
 }
 set access_file [file join $::env(BUILD) 6_eco_access.txt]
 set route_stamp [string trim [exec cat [file join $::env(BUILD) stamps 5_route]]]

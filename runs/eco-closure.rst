@@ -148,10 +148,68 @@ listed cells::
     eco: 2 cells listed by earlier DRT-1231 stops
     eco: 95 cells new or changed, 262 nets to reroute (10 on listed cells)
 
-It was started at the end of this pass, and its result is not recorded
-here.
+Its pass 0 ended with 1,688 violations about an hour in, and pass 1 stood
+at 80% with 1,307 when the machine was replaced; the build folder went with
+it, so run 49 has no result.
 
-6. What stays open
+6. A second clean build (run 50)
+--------------------------------
+
+The machine that held run 40's build was replaced, so ``make signoff
+THREADS=14 SIGNOFF_CORES=14`` ran in a fresh clone of commit 2e3f2a3 with
+an empty build folder (runs.csv run 50). The clone was advanced to commit
+90f3886 during the detailed route; that commit changed no stage input
+before the ECO, only the ECO's list of cells (below). Every stage up to
+the route gave run 40's figures at fourteen threads:
+
+==================  ==========  =============================================
+Stage               Time        Result
+==================  ==========  =============================================
+Synthesis           50 s
+Floorplan           27 s
+Grid                110 s
+Placement           310 s
+Clock tree          363 s       setup -9.9 ps, clk_pix 262.4 to 376.6 ps
+Global route        327 s       setup -26.2 ps after repair
+Detailed route      10,060 s    0 violations, setup -12.0 ps, hold +4.8 ps
+==================  ==========  =============================================
+
+Because the routed database repeated run 40's, commit 90f3886 listed the
+two cells of runs 40 and 48 in ``flow/eco.tcl`` from the start. The ECO
+made run 49's changes and unrouted the listed cells' nets::
+
+    eco: 2 cells listed by earlier DRT-1231 stops
+    eco: 95 cells new or changed, 262 nets to reroute (10 on listed cells)
+
+Pin access took 4 min 52 s; pass 0 took 43 min to 1,688 violations and
+pass 1 37 min to 1,208. Early in pass 2, 6,255 s after the route began,
+it stopped on two other cells::
+
+    [ERROR DRT-1231] Pin histogram\[356\]$_DFF_P_/SI does not have access point
+    [ERROR DRT-1231] Pin u_spatial.operand_q\[16\]\[7\]$_DFF_P_/D does not have access point
+
+The stage listed them and began its second attempt with four cells
+listed; that attempt was in its pass 0 when the session ended, so it has
+no result. Both stops of each attempt fall in pass 2, on untouched scan
+flops (``SDFHx1``) whose nets keep their wires, and the listed cells'
+nets routed through passes 0 and 1 each time.
+
+A probe (runs/pin-access-probe.tcl, run 51) read the four pins' preferred
+access points from the routed database as the route saved them, ran a
+fresh ``pin_access`` on the same database and read them again: the points
+are the same, and of 168,715 signal pins 3,138 have none, as many as the
+six macros have signal pins (the 20 printed were macro pins). So the
+stops are not a pin without an access point in pin access; they come
+from the router's later passes, which rip up nets that kept their wires.
+Where in the router that happens was not found. ``flow/eco.tcl`` now
+lists all four cells from the start; the next stop, if any, is not known.
+
+The reroute of this ECO again ran over the whole die in each pass (43 and
+37 min at fourteen threads, against 2 h 41 min for the whole detailed
+route), so the incremental reroute that the closure asked for is still
+not met.
+
+7. What stays open
 ------------------
 
 No rerouted database of the ECO has been judged by sign-off, so the

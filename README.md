@@ -30,9 +30,13 @@ is clean and hold passes in every mode. Those are the latest sign-off figures.
 The ECO stage now also delays the raw input registers' clock leaves, buffers the one slow net and gives the
 late-enabled stage gate `_55249_` a later clock (commits aa2a3c9, c31eba5). Before its reroute, its timer
 read +8.8 ps of setup and +5.7 ps of hold on the routed database (run 45), but its reroute stopped on
-DRT-1231 again (run 48, at the pin of run 40 and one more) after 1 h 56 min. The stage now retries in a
-fresh session with the named cells' nets unrouted (commit 63db1af; runs/eco-closure.rst); that retry
-(run 49) was started and its result is not in this commit. Release 1.0 is not made.
+DRT-1231 in runs 40 and 48, and a second clean `make signoff` on a new machine (run 50, commit 2e3f2a3
+advanced to 90f3886 during its route) repeated run 40's figures through the route (0 router violations,
+setup -12.0 ps, hold +4.8 ps, 3 h 7 min to the routed database at fourteen threads) and stopped in its ECO's
+third pass again, on two other untouched scan flops, 1 h 44 min into the reroute. Its second attempt, with
+all four cells' nets unrouted from the start, was in its first pass when the session ended. A probe found
+that those pins keep the same access points in a fresh pin access (run 51), so the stops come from the
+router's later passes, and their cause is open (runs/eco-closure.rst). Release 1.0 is not made.
 
 **RTL freeze is declared** on the RTL of commit c06d9bd. One change came after it, with a failing test as its
 reason: the previous-white port keeps a frame start that a pixel reset finds parked (doc/design_review.rst,
@@ -99,10 +103,12 @@ Closed:
 - The project's own checks on the routed database with its SPEF, and their bad-input runs (run 42).
 
 Open:
-- The ECO stage: its reroute stopped on DRT-1231 in runs 40 and 48 (the same pin both times); the fresh-session
-  retry of commit 63db1af has not run to its end (run 49). Its reroute costs about as much as the first passes
-  of a full route (pass 0 about 51 min, pass 1 about 46 min at ten threads), so the incremental reroute that
-  the closure asked for is not met.
+- The ECO stage: its reroute stopped on DRT-1231 in runs 40, 48 and 50, each time early in pass 2 on scan flops
+  that the ECO did not touch (two cells in run 48, two others in run 50); the cells named so far are listed in
+  flow/eco.tcl and lose their nets' wires from the start, and the stage retries in a fresh session, but no
+  attempt has reached the end of its route. Its reroute costs about as much as the first passes of a full route
+  (pass 0 43 min, pass 1 37 min at fourteen threads in run 50), so the incremental reroute that the closure
+  asked for is not met.
 - Setup: -12.0 ps at two endpoints in the latest sign-off (run 41); the ECO's far-sink buffers and its buffer
   ahead of the stage gate `_55249_` read +8.8 ps in its own timer before the reroute (run 45), not yet judged.
 - Clock tree: clock-pin slew at TT (26 pins), the raw input port registers early by 52.4 ps against the 46.3 ps
@@ -111,7 +117,7 @@ Open:
   the spread from 97.9 to 97.3 ps in run 46 and was set aside).
 - Electrical: three pins at up to 330.6 ps slew against 320 ps behind one OR3x1 driving 78 um; the ECO's
   `repair_design` buffers that net, not yet judged.
-- Detailed routing takes 2 h 58 min at ten threads; the clustered tree buffers were not its cause
+- Detailed routing takes 2 h 58 min at ten threads (2 h 48 min at fourteen, run 50); the clustered tree buffers were not its cause
   (runs/route-runtime.rst), and the cause is still open.
 - Finding 7 (a placement that follows the data flow) was not tried: global route uses 10.75% of the routing
   resources with no overflow (run 40), so it cannot judge the change, and only a detailed route of about 3 h can.
@@ -134,7 +140,7 @@ through placement with the constraint and supply checks, the floorplan check and
 | `make views` | every hand-off view (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, the SDC of each mode, the model) read back in fresh sessions, and the Liberty compared with flat timing |
 | `make views-bad` | the read-back on a copy of the views with a truncated LEF, which must fail |
 | `make picture` | the final layout picture (build/blanding_tnr/layout_final.png) |
-| `make signoff` | every stage to GDS, then the whole `signoff run`, the project's checks and their bad-input runs (run 40 took 3 h 33 min to the routed database at ten threads; the ECO's reroute stopped on DRT-1231 after 1 h 40 min in run 40 and 1 h 56 min in run 48) |
+| `make signoff` | every stage to GDS, then the whole `signoff run`, the project's checks and their bad-input runs (run 40 took 3 h 33 min to the routed database at ten threads and run 50 3 h 7 min at fourteen; the ECO's reroute stopped on DRT-1231 after 1 h 40 min in run 40, 1 h 56 min in run 48 and 1 h 44 min in run 50) |
 | `make checks`, `make checks-bad` | scan flush, four-state check, physical report and power, and their bad-input runs |
 
 Databases are saved after every stage in build/blanding_tnr. The build folder is meant to be a link to a
