@@ -189,8 +189,8 @@ it stopped on two other cells::
     [ERROR DRT-1231] Pin u_spatial.operand_q\[16\]\[7\]$_DFF_P_/D does not have access point
 
 The stage listed them and began its second attempt with four cells
-listed; that attempt was in its pass 0 when the session ended, so it has
-no result. Both stops of each attempt fall in pass 2, on untouched scan
+listed; that attempt was still in its pass 0 at this commit and was
+stopped unfinished, so it has no result. Both stops of each attempt fall in pass 2, on untouched scan
 flops (``SDFHx1``) whose nets keep their wires, and the listed cells'
 nets routed through passes 0 and 1 each time.
 

@@ -48,5 +48,5 @@ run,id,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,note
 47,release-eco-first,aa2a3c9,6_eco,-1.4,,,,,,"ECO stage of make signoff THREADS=10 on run 40's build: its hold guard of 40 ps skipped the gate _55249_ (18.9 ps of hold), leaving -1.4 ps; 95 cells changed and 2,252 nets to reroute (2,002 beside them); stopped by hand in its detailed route after 12 minutes to take the corrected guard (eco-closure.rst)"
 48,release-eco-second,c31eba5,6_eco,,,,,,,"ECO stage of make signoff THREADS=10 on run 40's build: 20 far-sink buffers, 2 buffers ahead of the raw input registers' leaves (-41.0 and -39.1 to -23.4 and -20.9 ps from the mean), 1 slew buffer, 1 buffer ahead of _55249_ (enable -1.4 to +17.2 ps), 3 hold buffers; 95 cells changed, 2,279 nets rerouted with the 1 um neighbours; passes 0 and 1 ended at 4,817 and 1,358 violations, pass 2 stopped on DRT-1231 at u_prev_fifo.entries[26][6]/SI and u_white_line1.word[49]/SE after 1 h 56 min; the same-session retry recomputed the same pin access and was stopped by hand (eco-closure.rst)"
 49,release-eco-third,63db1af,6_eco,,,,,,,"ECO stage (make eco THREADS=10) on run 40's build with the two cells of run 48's DRT-1231 stops listed: the same clock, slew and hold changes as run 48, 95 cells changed and 262 nets rerouted (10 on the listed cells); pass 0 ended with 1,688 violations about an hour in and pass 1 stood at 80% with 1,307, so the listed cells' nets routed in both passes; the machine was replaced before pass 2 and the build folder went with it, so no result (eco-closure.rst)"
-50,release-build-second,2e3f2a3,6_eco,-12.0,,4.8,0,0,,"make signoff THREADS=14 SIGNOFF_CORES=14 in a fresh clone with an empty build folder on a new machine, advanced to 90f3886 during the route (only the ECO's list of DRT-1231 cells changed): synthesis 50 s, floorplan 27 s, grid 110 s, placement 310 s, tree 363 s (setup -9.9 ps, clk_pix 262.4 to 376.6 ps), global route 327 s (-26.2 ps), detailed route 10,060 s with 0 violations (setup -12.0 ps, hold +4.8 ps), all as run 40; the ECO made run 49's changes (95 cells, 262 nets with the 2 listed cells), passes 0 and 1 ended at 1,688 and 1,208 violations (43 and 37 min), pass 2 stopped on DRT-1231 at histogram[356]/SI and u_spatial.operand_q[16][7]/D after 6,255 s; the second attempt with four cells listed was in its first pass when the session ended, so no ECO result and no sign-off of this build (eco-closure.rst)"
+50,release-build-second,2e3f2a3,6_eco,-12.0,,4.8,0,0,,"make signoff THREADS=14 SIGNOFF_CORES=14 in a fresh clone with an empty build folder on a new machine, advanced to 90f3886 during the route (only the ECO's list of DRT-1231 cells changed): synthesis 50 s, floorplan 27 s, grid 110 s, placement 310 s, tree 363 s (setup -9.9 ps, clk_pix 262.4 to 376.6 ps), global route 327 s (-26.2 ps), detailed route 10,060 s with 0 violations (setup -12.0 ps, hold +4.8 ps), all as run 40; the ECO made run 49's changes (95 cells, 262 nets with the 2 listed cells), passes 0 and 1 ended at 1,688 and 1,208 violations (43 and 37 min), pass 2 stopped on DRT-1231 at histogram[356]/SI and u_spatial.operand_q[16][7]/D after 6,255 s; the second attempt with four cells listed was still in its first pass at commit 5197184 and was stopped unfinished, so no ECO result and no sign-off of this build (eco-closure.rst)"
 51,pin-access-probe,90f3886,5_route,,,,,,,"runs/pin-access-probe.tcl on run 50's routed database, two threads: the four DRT-1231 pins have the same preferred access points in the saved database and after a fresh pin_access (1,725 s); 3,138 of 168,715 signal pins have none, as many as the six macros have signal pins (the 20 printed were macro pins); so the stops are not a missing access point (eco-closure.rst)"

@@ -34,7 +34,7 @@ DRT-1231 in runs 40 and 48, and a second clean `make signoff` on a new machine (
 advanced to 90f3886 during its route) repeated run 40's figures through the route (0 router violations,
 setup -12.0 ps, hold +4.8 ps, 3 h 7 min to the routed database at fourteen threads) and stopped in its ECO's
 third pass again, on two other untouched scan flops, 1 h 44 min into the reroute. Its second attempt, with
-all four cells' nets unrouted from the start, was in its first pass when the session ended. A probe found
+all four cells' nets unrouted from the start, was still in its first pass at this commit and was stopped unfinished. A probe found
 that those pins keep the same access points in a fresh pin access (run 51), so the stops come from the
 router's later passes, and their cause is open (runs/eco-closure.rst). Release 1.0 is not made.
 
