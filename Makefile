@@ -85,7 +85,7 @@ COMMON := flow/platform.tcl flow/settings.tcl flow/procs.tcl
 # ------------------------------------------------------------------------------
 
 .PHONY: synth floorplan pdn place cts grt route eco eco-hold finish views views-bad picture
-.PHONY: ci ci-flow ci-bench ci-early check-place check-floorplan check-floorplan-bad signoff clean
+.PHONY: ci ci-flow ci-bench ci-early reroute-check reroute-bad check-place check-floorplan check-floorplan-bad signoff clean
 
 $(BUILD)/lib/%.lib: $(LIB_DIR)/%.lib.gz
 	@mkdir -p $(@D)
@@ -116,17 +116,24 @@ grt: cts
 route: grt
 	$(call stage,5_route,$(STAMPS)/5_1_grt $(COMMON) flow/route.tcl $(FUNC_SDC),$(BUILD)/5_route.odb,$(OPENROAD) flow/route.tcl)
 
-# A detailed route that stops on DRT-1231 lists the cells it names
-# (6_eco_access.txt, flow/eco.tcl), and the stage runs again in a fresh
-# session, up to three attempts, while each stop lists something new.
+# $(call reroute,STAGE): the nets that STAGE's edit listed are routed with
+# every other wire held (flow/reroute.py and flow/reroute.tcl), and
+# flow/eco_close.tcl fills, saves and extracts STAGE's database.
+REROUTE_FILES := flow/reroute.py flow/reroute.tcl flow/eco_close.tcl
+define reroute
+{ export STAGE=$(1); \
+	  if [ -s $(BUILD)/$(1)_nets.txt ]; then \
+	    MODE=convert openroad -python -exit flow/reroute.py \
+	    && $(OPENROAD) flow/reroute.tcl \
+	    && MODE=splice openroad -python -exit flow/reroute.py; \
+	  else cp $(BUILD)/$(1)_edit.odb $(BUILD)/$(1)_routed.odb; fi \
+	  && $(OPENROAD) flow/eco_close.tcl; }
+endef
+
+# The ECO's edits on extracted parasitics, then its changed nets routed with
+# every other wire held ($(call reroute), above).
 eco: route
-	$(call stage,6_eco,$(STAMPS)/5_route $(COMMON) flow/eco.tcl $(FUNC_SDC),$(BUILD)/6_eco.odb,( \
-	  for attempt in 1 2 3; do \
-	    listed=$$(cat $(BUILD)/6_eco_access.txt 2>/dev/null | sha256sum); \
-	    $(OPENROAD) flow/eco.tcl && exit 0; \
-	    [ $$attempt -lt 3 ] && [ "$$(cat $(BUILD)/6_eco_access.txt 2>/dev/null | sha256sum)" != "$$listed" ] || exit 1; \
-	    echo "6_eco: attempt $$attempt stopped on DRT-1231; again with the listed cells"; \
-	  done; exit 1 ))
+	$(call stage,6_eco,$(STAMPS)/5_route $(COMMON) flow/eco.tcl flow/eco_procs.tcl $(REROUTE_FILES) $(FUNC_SDC),$(BUILD)/6_eco.odb,$(OPENROAD) flow/eco.tcl && $(call reroute,6_eco))
 
 # Each Liberty corner and each mode's SDC is written in a session of its own.
 VIEW_CORNERS := WC TC BC
@@ -137,7 +144,7 @@ export VIEW_CORNERS VIEW_MODES
 # Hold repaired on the ECO's own extracted parasitics, and what that changes
 # rerouted.
 eco-hold: eco
-	$(call stage,6_eco_hold,$(STAMPS)/6_eco $(COMMON) flow/eco_hold.tcl flow/eco_procs.tcl $(FUNC_SDC),$(BUILD)/6_eco_hold.odb,$(OPENROAD) flow/eco_hold.tcl)
+	$(call stage,6_eco_hold,$(STAMPS)/6_eco $(COMMON) flow/eco_hold.tcl flow/eco_procs.tcl $(REROUTE_FILES) $(FUNC_SDC),$(BUILD)/6_eco_hold.odb,$(OPENROAD) flow/eco_hold.tcl && $(call reroute,6_eco_hold))
 
 finish: eco-hold
 	$(call stage,7_finish,$(STAMPS)/6_eco_hold $(COMMON) flow/finish.tcl flow/liberty.tcl $(FUNC_SDC) $(SHIFT_SDC) $(MODEL_FILES),$(BUILD)/7_final.gds,$(OPENROAD) flow/finish.tcl \
@@ -297,7 +304,24 @@ ci-bench:
 	$(PYTHON) model/gen_cases.py --check
 	$(MAKE) --no-print-directory xcheck xcheck-bad
 
-ci-flow: check-place check-floorplan check-floorplan-bad
+ci-flow: check-place check-floorplan check-floorplan-bad reroute-check reroute-bad
+
+# The ECO reroute's verdict on the router's output (flow/eco_procs.tcl).
+reroute-check:
+	@$(OPENROAD) scripts/reroute_check.tcl
+
+# flow/reroute.py must refuse a database whose nets have no wires and are
+# not listed as changed: the placed database, with an empty list.
+reroute-bad: place
+	@mkdir -p $(BUILD)/reroute_bad
+	@cp $(BUILD)/3_place.odb $(BUILD)/reroute_bad/bad_edit.odb && : > $(BUILD)/reroute_bad/bad_nets.txt
+	@if BUILD=$(BUILD)/reroute_bad STAGE=bad MODE=convert openroad -python -exit flow/reroute.py \
+	  > $(BUILD)/reroute_bad/convert.log 2>&1; then \
+	  echo "FAIL reroute convert passed a database with unrouted nets"; exit 1; \
+	fi
+	@grep -q "^reroute: ERROR net .* pins and no wire, and is not listed as changed" $(BUILD)/reroute_bad/convert.log \
+	  || { tail -n 5 $(BUILD)/reroute_bad/convert.log; echo "FAIL reroute convert stopped for another reason"; exit 1; }
+	@echo "PASS reroute convert refuses unrouted nets that are not listed"
 
 ci-early: place
 	signoff run $(CONFIG) --early $(BUILD)/3_place.odb -j $(SIGNOFF_CORES) --out build/signoff/ci-early

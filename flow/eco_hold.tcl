@@ -6,8 +6,9 @@
 # clock buffers do once routed (runs.csv runs 54 and 55: -12.5 ps at FF at the
 # raw input registers after a repair to +6.8 ps). This stage times the
 # rerouted database on its own extracted parasitics, repairs hold with the
-# same 5 ps margin and reroutes what that changes. With nothing to repair it
-# saves the database as it was.
+# same 5 ps margin and lists the nets that the repair changes; the stage's
+# recipe routes them alone (flow/reroute.py) and closes the database
+# (flow/eco_close.tcl). With nothing to repair no net is listed.
 
 source [file join [file dirname [info script]] platform.tcl]
 source [file join [file dirname [info script]] eco_procs.tcl]
@@ -52,9 +53,7 @@ foreach inst [[block] getInsts] {
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 
-# Nets on new, moved or resized cells, and the nets of pins that their wire
-# touches at a gcell line away from their access points (eco_procs.tcl),
-# lose their wires and are routed again.
+# Nets on new, moved or resized cells lose their wires and are routed again.
 set touched [dict create]
 set changed 0
 foreach inst [[block] getInsts] {
@@ -69,36 +68,14 @@ foreach inst [[block] getInsts] {
 }
 
 if {$changed > 0} {
-  set boundary 0
-  foreach found [boundary_contacts] {
-    set net [lindex $found 2]
-    if {![dict exists $touched [$net getName]]} {
-      dict set touched [$net getName] $net
-      incr boundary
-    }
-  }
-  puts "eco_hold: $changed cells new or changed, [dict size $touched] nets to reroute ($boundary at gcell-line contacts)"
+  puts "eco_hold: $changed cells new or changed, [dict size $touched] nets to reroute"
   foreach net [dict values $touched] {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
-  global_route -end_incremental
-  set start [clock seconds]
-  detailed_route -droute_end_iter 64 -verbose 1
-  puts "eco_hold: detailed route of the changes took [expr {[clock seconds] - $start}] s"
 } else {
-  global_route -end_incremental
-  puts "eco_hold: no hold repair needed, database kept"
+  puts "eco_hold: no hold repair needed, no net to reroute"
 }
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
 
-# The database is saved before extraction, which drops the router's patches.
-save_stage 6_eco_hold
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef [file join $::env(BUILD) 6_eco_hold.spef]
-foreach corner {slow fast} {
-  read_spef -corner $corner [file join $::env(BUILD) 6_eco_hold.spef]
-}
-stage_report 6_eco_hold
+# The changed nets are routed with every other wire held (flow/reroute.py,
+# flow/reroute.tcl), and flow/eco_close.tcl fills, saves and extracts.
+write_reroute 6_eco_hold $touched
