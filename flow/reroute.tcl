@@ -22,8 +22,8 @@ set start [clock seconds]
 global_route -verbose
 puts "reroute: global route took [expr {[clock seconds] - $start}] s"
 set start [clock seconds]
-tee -variable routed {detailed_route -output_drc [file join $::env(BUILD) reports $::env(STAGE)_reroute_drc.rpt] \
-  -droute_end_iter 64 -verbose 1}
+set drc_report [file join $::env(BUILD) reports $::env(STAGE)_reroute_drc.rpt]
+tee -variable routed [list detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1]
 puts "reroute: detailed route took [expr {[clock seconds] - $start}] s"
 set passes [routed_clean $routed]
 puts "reroute: 0 violations after $passes passes"
