@@ -117,18 +117,10 @@ route: grt
 	$(call stage,5_route,$(STAMPS)/5_1_grt $(COMMON) flow/route.tcl $(FUNC_SDC),$(BUILD)/5_route.odb,$(OPENROAD) flow/route.tcl)
 
 # $(call reroute,STAGE): the nets that STAGE's edit listed are routed with
-# every other wire held (flow/reroute.py and flow/reroute.tcl), and
+# every other wire held and checked, in rounds (flow/reroute.sh), and
 # flow/eco_close.tcl fills, saves and extracts STAGE's database.
-REROUTE_FILES := flow/reroute.py flow/reroute.tcl flow/eco_close.tcl
-define reroute
-{ export STAGE=$(1); \
-	  if [ -s $(BUILD)/$(1)_nets.txt ]; then \
-	    MODE=convert openroad -python -exit flow/reroute.py \
-	    && $(OPENROAD) flow/reroute.tcl \
-	    && MODE=splice openroad -python -exit flow/reroute.py; \
-	  else cp $(BUILD)/$(1)_edit.odb $(BUILD)/$(1)_routed.odb; fi \
-	  && $(OPENROAD) flow/eco_close.tcl; }
-endef
+REROUTE_FILES := flow/reroute.sh flow/reroute.py flow/reroute.tcl flow/reroute_drc.tcl flow/eco_close.tcl
+reroute = flow/reroute.sh $(1)
 
 # The ECO's edits on extracted parasitics, then its changed nets routed with
 # every other wire held ($(call reroute), above).

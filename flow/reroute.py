@@ -13,6 +13,19 @@
 #                 -> ${STAGE}_held.def (held nets special, changed nets bare)
 #   MODE=splice   ${STAGE}_edit.odb, ${STAGE}_nets.txt, ${STAGE}_scratch.odb
 #                 -> ${STAGE}_routed.odb (the changed nets' new wires copied)
+#   MODE=tiles    ${STAGE}_routed.odb, ${STAGE}_nets.txt
+#                 -> ${STAGE}_tiles.txt (the die's tiles that the new wires
+#                    reach, for flow/reroute_drc.tcl)
+#   MODE=again    ${STAGE}_routed.odb, ${STAGE}_flagged.txt
+#                 -> ${STAGE}_edit.odb and ${STAGE}_nets.txt for another
+#                    round: the flagged nets without their wires
+#
+# The router does not check corner-to-corner spacing against special wiring
+# (runs.csv run 59: 44 corner-spacing markers between new and held wires in
+# sign-off, none in the scratch session; drt::check_drc on the spliced
+# database finds them), so each round's new wires are checked on the spliced
+# database, and the nets of every marker that touches one of them are routed
+# again, held wires released, in the next round (flow/reroute.sh).
 #
 # Run as: openroad -python -exit flow/reroute.py, with BUILD, STAGE and MODE
 # in the environment. Any net that cannot be converted or copied stops the
@@ -310,9 +323,68 @@ def shape_boxes(wire):
     return sorted(boxes)
 
 
+def wire_box(wire):
+    boxes = shape_boxes(wire)
+    return (min(b[0] for b in boxes), min(b[1] for b in boxes),
+            max(b[2] for b in boxes), max(b[3] for b in boxes))
+
+
+def tiles():
+    db, block = load(path("_routed.odb"))
+    microns = block.getDbUnitsPerMicron()
+    tile = int(float(os.environ.get("TILE_UM", "64")) * microns)
+    halo = microns
+    die = block.getDieArea()
+    reach = []
+    for name in sorted(changed_names()):
+        net = block.findNet(name)
+        if net is None:
+            fail(f"listed net {name} not in the routed database")
+        if net.getWire() is not None:
+            x1, y1, x2, y2 = wire_box(net.getWire())
+            reach.append((x1 - halo, y1 - halo, x2 + halo, y2 + halo))
+    chosen = []
+    y = die.yMin()
+    while y < die.yMax():
+        x = die.xMin()
+        while x < die.xMax():
+            box = (x, y, min(x + tile, die.xMax()), min(y + tile, die.yMax()))
+            if any(r[0] < box[2] and r[2] > box[0] and r[1] < box[3] and r[3] > box[1] for r in reach):
+                chosen.append((max(box[0] - halo, die.xMin()), max(box[1] - halo, die.yMin()),
+                               min(box[2] + halo, die.xMax()), min(box[3] + halo, die.yMax())))
+            x += tile
+        y += tile
+    with open(path("_tiles.txt"), "w") as handle:
+        for box in chosen:
+            handle.write(" ".join(str(v) for v in box) + "\n")
+    print(f"reroute: {len(chosen)} tiles of {tile / microns:.0f} um reached by {len(reach)} new wires")
+
+
+def again():
+    with open(path("_flagged.txt")) as handle:
+        flagged = sorted({line.strip() for line in handle if line.strip()})
+    if not flagged:
+        fail("no flagged net for another round")
+    db, block = load(path("_routed.odb"))
+    for name in flagged:
+        net = block.findNet(name)
+        if net is None or net.isSpecial():
+            fail(f"flagged net {name} is not a signal net of the routed database")
+        if net.getWire() is not None:
+            odb.dbWire_destroy(net.getWire())
+    with open(path("_nets.txt"), "w") as handle:
+        handle.write("\n".join(flagged) + "\n")
+    odb.write_db(db, path("_edit.odb"))
+    print(f"reroute: {len(flagged)} nets of the markers lose their wires for another round")
+
+
 if MODE == "convert":
     convert()
 elif MODE == "splice":
     splice()
+elif MODE == "tiles":
+    tiles()
+elif MODE == "again":
+    again()
 else:
-    fail(f"MODE={MODE} is neither convert nor splice")
+    fail(f"MODE={MODE} is not convert, splice, tiles or again")

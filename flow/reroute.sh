@@ -1,0 +1,47 @@
+#!/usr/bin/env bash
+# ==============================================================================
+# reroute.sh              Route an ECO stage's changed nets with every other wire held
+# ==============================================================================
+# Usage: flow/reroute.sh STAGE, with BUILD and THREADS in the environment,
+# after the stage's edit wrote ${STAGE}_edit.odb and ${STAGE}_nets.txt.
+#
+# Each round converts the held nets to fixed special wiring and routes the
+# listed nets in a scratch session (flow/reroute.py convert, flow/reroute.tcl),
+# copies their wires back (splice), and checks the spliced database on the
+# tiles that the new wires reach (tiles, flow/reroute_drc.tcl). Nets of any
+# marker that names a net of the round lose their wires and are routed in the
+# next round (again). The stage fails if markers remain after four rounds.
+# flow/eco_close.tcl then fills, saves and extracts ${STAGE}.odb.
+
+set -euo pipefail
+stage=$1
+export STAGE=$stage
+openroad_run=(openroad -exit -no_init -no_splash -threads "$THREADS")
+python_run=(openroad -python -exit flow/reroute.py)
+rm -f "$BUILD/reports/${stage}_reroute_markers.rpt"
+
+if [ ! -s "$BUILD/${stage}_nets.txt" ]; then
+  echo "reroute: no net to route"
+  cp "$BUILD/${stage}_edit.odb" "$BUILD/${stage}_routed.odb"
+else
+  rounds=4
+  for round in $(seq 1 $rounds); do
+    echo "reroute: round $round, $(wc -l < "$BUILD/${stage}_nets.txt") nets"
+    cp "$BUILD/${stage}_nets.txt" "$BUILD/${stage}_nets_round$round.txt"
+    MODE=convert "${python_run[@]}"
+    "${openroad_run[@]}" flow/reroute.tcl
+    MODE=splice "${python_run[@]}"
+    MODE=tiles "${python_run[@]}"
+    "${openroad_run[@]}" flow/reroute_drc.tcl
+    if [ ! -s "$BUILD/${stage}_flagged.txt" ]; then
+      echo "reroute: round $round left no marker on its nets"
+      break
+    fi
+    if [ "$round" -eq "$rounds" ]; then
+      echo "reroute: markers remain on $(wc -l < "$BUILD/${stage}_flagged.txt") nets after $rounds rounds"
+      exit 1
+    fi
+    MODE=again "${python_run[@]}"
+  done
+fi
+"${openroad_run[@]}" flow/eco_close.tcl
