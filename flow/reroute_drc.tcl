@@ -4,8 +4,13 @@
 # Reads ${STAGE}_routed.odb, runs the router's own checker (drt::check_drc)
 # on each tile of ${STAGE}_tiles.txt, and writes to ${STAGE}_flagged.txt the
 # signal nets of every marker that names a net of this round
-# (${STAGE}_nets.txt). Markers that name none of them predate the round and
-# are left to sign-off. The markers read go to
+# (${STAGE}_nets.txt) and a net that was held. The router checked everything
+# else in its scratch session, where the round's nets and every pin and
+# obstruction are as here: its blind spot is corner spacing against the held
+# nets' special wiring (runs.csv run 59). A marker on one net alone, which
+# the checker reports on untouched and new wires alike (about 200 in four
+# tiles of the untouched route, none of which sign-off reports), is left to
+# sign-off, as are markers that name none of the round's nets. The markers read go to
 # reports/${STAGE}_reroute_markers.rpt. A tile whose report cannot be read
 # stops the stage.
 
@@ -41,11 +46,14 @@ foreach tile $tiles {
     foreach src [split [string trim $srcs]] {
       if {[string match "net:*" $src]} { lappend nets [string range $src 4 end] }
     }
+    # Only a marker between a net of this round and a net that was held in
+    # its scratch session can have escaped the router; the rest it saw.
     set ours 0
-    foreach net $nets {
-      if {[dict exists $listed $net]} { set ours 1 }
+    set held 0
+    foreach net [lsort -unique $nets] {
+      if {[dict exists $listed $net]} { set ours 1 } else { set held 1 }
     }
-    if {!$ours} continue
+    if {!($ours && $held)} continue
     incr kept
     puts $log "$type: $srcs"
     foreach name $nets {
