@@ -338,20 +338,127 @@ with 608 violations after 10 min when the run was stopped with the rest of
 the work, so it has no routed figure. A change of 13 cells thus costs about as much routing time as the
 ECO's 95, because each of the first three passes covers the whole die.
 
-10. What stays open
+10. Reroute with held wires
+---------------------------
+
+Every reroute so far ran ``detailed_route`` on the whole routed database,
+whose first passes rip up and reroute untouched nets across the die
+whatever the size of the change: 38, 37 and 20 minutes for the ECO's 423
+nets (run 54) and about as long for the hold repair's 131 (run 56), and
+the DRT-1231 stops of sections 5 to 7 all lay on nets that the ECO had
+not touched. The stages now route the changed nets alone
+(``flow/reroute.py``, ``flow/reroute.tcl``, commit c08ec00):
+
+* the stage's edits end by saving the edited database without fillers and
+  the list of nets that lost their wires;
+* ``reroute.py convert`` turns every other routed signal net into a
+  special net whose wire becomes fixed special shapes (segments and vias
+  from the wire's path iterator, the router's patch rectangles from the
+  wire's raw entries, which the Python decoder cannot return) and writes
+  that as DEF;
+* ``reroute.tcl`` reads the DEF in a scratch session, with the functional
+  constraints so that clock nets keep the clock layers, and runs global
+  and detailed routing, which now route only the listed nets; it stops
+  unless the router's last pass reports zero violations;
+* ``reroute.py splice`` copies each listed net's new wire into the edited
+  database, and stops unless the copy has the same shapes as the routed
+  wire;
+* ``flow/eco_close.tcl`` fills, connects the supplies, checks the
+  placement, saves the stage's database and extracts it.
+
+The held nets keep their own wires in the database; the special shapes
+exist only in the scratch session. The DRT-1231 retry of the ECO, its list
+of stop cells and the gcell-line rule of section 7 were removed, since
+held wires are never ripped up.
+
+Run 57 tried it on run 54's ECO database with 130 nets' wires taken off
+(120 signal and 10 clock nets drawn with a fixed seed,
+``runs/held-reroute-trial.py``), at four threads beside a fourteen-thread
+run: pin access 10.5 min, passes 0 to 3 with 118, 3, 2 and 0 violations,
+45 min of detailed routing in all; all 130 wires were copied back, and
+``eco_close.tcl`` on the result read setup +7.6 ps and hold -10.1 ps, as
+before the wires were taken off. The first ECO run with the new stages
+(run 58, c08ec00) stopped after its global route on a quoting error in
+the router's command (fixed in f72e71b).
+
+Run 59 (``make signoff THREADS=14 SIGNOFF_CORES=14`` at f72e71b in run
+50's build folder, stages through the route unchanged):
+
+=========================  ====================  =====================
+Figure                     Run 54 (whole die)    Run 59 (held wires)
+=========================  ====================  =====================
+ECO: cells changed         95                    95
+ECO: nets rerouted         423                   252
+ECO: violations by pass    1,891 / 1,158 /       568 / 34 / 20 / 6 /
+                           1,149 / 11 / 4 / 3 /  6 / 0
+                           0
+ECO: detailed route        7,425 s               1,058 s (pin access
+                                                 167 s included)
+ECO: stage                 7,664 s               1,572 s
+ECO: setup / hold (flow)   +7.6 / -11.1 ps       +7.8 / -11.9 ps
+Hold stage: buffers        (run 56: 7)           10 (19 cells)
+Hold stage: nets rerouted  (run 56: 131)         30
+Hold stage: violations     (run 56: stopped in   10 / 0
+                           pass 3)
+Hold stage: detailed route                       177 s
+Hold stage: stage                                628 s
+Hold stage: setup / hold                         +7.8 / +5.9 ps
+=========================  ====================  =====================
+
+The ECO's passes 0 and 1 took 5 min 39 s and 6 min 48 s at fourteen
+threads (about 66 and 80 CPU-minutes, against 6.6 and 9.9 CPU-hours for
+the first route's passes), the hold stage's 39 and 41 s; how much of the
+ECO's time is the fixed cost of the router's windows over the die and how
+much its long clock nets was not measured. So a reroute now costs minutes
+where it cost hours, and the two ECO stages together took 37 min where
+the single ECO took 2 h 08 min.
+
+The finish stage and the whole sign-off run in both modes followed. Hold
+was met at every corner in both modes, and the pending hold row was read
+as stale. But ``routing`` and ``drc`` failed: 44 corner-spacing markers
+(8 on M2, 36 on M3, the 20 nm corner-to-corner rule) in sign-off's
+routing check and 29 in the deck (M2.S.6 and M3.S.6), each between a new
+wire of the ECO or hold stage and a held wire. The router had reported
+0 violations in its scratch sessions. ``drt::check_drc`` on the spliced
+database in a 4 x 3 um box around one of them, ``_04440_`` against
+``net6377`` at (212.969, 162.207) um, reported the corner-spacing marker;
+the same box of the scratch database, where ``net6377`` is special
+wiring with the same shapes, reported none. So the router does not check
+corner spacing against special wiring, and the scratch route cannot see
+those markers. Own checks on run 59's database: scan flush, four-state
+check, power (idle 4.6%, half rate 52.9%, static 9.6% of the 22.75 mW
+full load, all estimates) and SLVT pass; clk_pix insertion 391.6 ps and
+skew 140.4 ps (latest sink ``u_white_lines.line_access_q`` behind the
+far-sink buffer ``clkbuf_split16244``, 92.2 ps from its leaf's output),
+worse than run 54's 372.4 and 121.0 ps; the ECO's 48 rerouted clock nets
+are 5% longer than their pins' half-perimeters, so no detour explains it,
+and the cause was not found.
+
+Each reroute now runs in rounds (``flow/reroute.sh``, commit 09ec9c5):
+after the splice, ``drt::check_drc`` runs on the spliced database on each
+64 um tile of the die that the round's new wires reach, and the nets of
+every marker that names one of them lose their wires and are routed in
+the next round, with everything else held; the stage fails if a marker
+remains after four rounds. Markers that name none of the round's nets
+(the checker reports about 200 of them on the untouched route in four
+tiles, none of which sign-off reports) are left to sign-off. On run 59's
+hold-stage database the check found the four corner-spacing markers of
+that stage's nets that sign-off had reported, and a second round of their
+8 nets left none (188 s for three tiles).
+
+11. What stays open
 -------------------
 
-* Hold: -12.5 ps at FF on run 54's database (section 9). The flow now
-  has run 56's steps as the stage ``eco-hold`` (``flow/eco_hold.tcl``,
-  between the ECO and the finish stage); no build has run it through
-  sign-off. Its procedures (``flow/eco_procs.tcl``) are a copy of three in
-  ``flow/eco.tcl``, which was left unchanged so that a build folder of
-  run 54 keeps its ECO stage. A clean build now has two reroutes of about
-  2 h each after the first route's 3 h, about 7.5 h to GDS in all.
-* The ECO's reroute runs over the whole die in its first three passes
-  (about 1 h 35 min of its 2 h 04 min), so the asked-for incremental
-  reroute is not met.
+* No sign-off run has yet judged a database rerouted in rounds (run 62
+  was still running when this section was last changed).
+* A round costs about as much for a few nets spread over the die as for
+  many: in run 62 the router's pass 0 took 5 min 37 s for round 2's 66
+  nets against 6 min 54 s for round 1's 252, pin access 2 to 3 minutes
+  each, and the check of 12 tiles about 6 minutes.
+* A clean build from an empty folder has not been run to the end at
+  these commits (run 60 was stopped in its route's pass 1).
 * The pixel tree: insertion 372.4 ps and skew 121.0 ps by
   scripts/physical.tcl on run 54's database (357.2 and 116.1 ps before
-  the ECO); the far-sink buffers that met the clock-pin slew add a stage
-  at the latest sinks. The skew stays a miss after four attempts.
+  the ECO), 391.6 and 140.4 ps on run 59's; the far-sink buffers that met
+  the clock-pin slew add a stage at the latest sinks. The skew stays a
+  miss after four attempts.

@@ -55,3 +55,8 @@ run,id,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,note
 54,release-eco-fifth,33d4b99,signoff,7.6,0.0,-12.5,0,0,7392.5,"make signoff THREADS=14 SIGNOFF_CORES=14 in run 50's build folder (stages through the route unchanged), restarted with the gcell-line rule: the ECO made run 48's clock, slew, setup and hold changes (95 cells) and rerouted 423 nets (20 on the four listed cells, 151 at gcell-line contacts); pin access, passes 0 to 2 (1,891, 1,158 and 1,149 violations after 38, 37 and 20 min) and passes 3 to 6 (11, 4, 3, 0) ran without a DRT-1231 stop, 7,425 s in all; the stage took 7,664 s and read setup +7.6 ps and hold -11.1 ps; finish, views (VIEWS PASS) and the whole sign-off run in both modes: SIGNOFF FAIL, 24 passed, with setup, clock-pin slew, port-register skew and electrical met and four pending rows stale, hold -10.2 ps at SS and -12.5 ps at FF at s_raw_tlast to u_seq.raw_last_q, and the record moved; own checks: scan flush, four-state and power PASS, clk_pix insertion 372.4 ps and skew 121.0 ps missed (eco-closure.rst)"
 55,signoff-record-eco,33d4b99,signoff,7.6,,-12.5,0,0,7392.5,"signoff run --record on run 54's GDS with the pending rows renewed (hold row added; setup, clock-pin slew, port-register skew and electrical rows removed), both modes, -j 14"
 56,eco-hold-trial,533841a,6_eco,,,,,,,"runs/eco-hold-trial.tcl (commit 533841a; flow/eco_hold.tcl makes the same steps as a stage) on run 54's rerouted database with its SPEF, fourteen threads, output outside the build folder: hold -10.1 ps before repair, 7 hold buffers (13 cells changed) to +6.3 ps in the timer with setup +7.6 ps; 131 nets to reroute (110 at gcell-line contacts); pin access and passes 0 to 2 (963, 826 and 807 violations, about 38, 37 and 20 min) ran without a stop; pass 3 stood at 40% with 608 violations after 10 min when the run was stopped with the work, so no routed result"
+57,held-reroute-trial,c08ec00,6_eco,7.6,,-10.1,,0,,"held-wire reroute trial on run 54's ECO database with the wires of 130 nets taken off (120 signal and 10 clock nets, seed 1, runs/held-reroute-trial.py): flow/reroute.py convert held 52,539 nets as special wiring (908,438 shapes) in 30 s; flow/reroute.tcl at four threads beside a fourteen-thread run: global route 3 s, pin access 10.5 min, passes 0 to 3 with 118, 3, 2 and 0 violations, 2,733 s of detailed routing (the session ended on a Tcl error after write_db, because its script was edited while it ran); splice copied all 130 wires with the same shapes; flow/eco_close.tcl on the result: setup +7.6 ps, hold -10.1 ps, as before the wires were taken off"
+58,release-eco-held-first,c08ec00,6_eco,,,,,,,"make signoff THREADS=14 SIGNOFF_CORES=14 in run 50's build folder (stages through the route unchanged) with the held-wire reroute: the ECO's edits as before (95 cells, 252 nets), then the scratch session stopped after its global route on STA-0564 (the router's command was passed to tee in braces, so its path was not substituted); fixed in f72e71b. Before this run an accidental make from another checkout with an absolute BUILD path reran synthesis to placement in that folder (the stamps hash the inputs' path names), and the four stamps were restored to their relative-path hashes, which the tree stage's stamp then matched"
+59,release-eco-held,f72e71b,signoff,7.8,0.0,5.9,0,73,23675.6,"make signoff THREADS=14 SIGNOFF_CORES=14 in run 50's build folder: ECO 95 cells, 252 nets rerouted with the rest held, passes 0 to 5 with 568, 34, 20, 6, 6 and 0 violations, detailed route 1,058 s, stage 1,572 s (run 54: 7,664 s), setup +7.8 ps, hold -11.9 ps; hold stage 10 buffers (19 cells), 30 nets, passes 10 and 0, detailed route 177 s, stage 628 s, setup +7.8 ps, hold +5.9 ps; finish; whole sign-off run in both modes: SIGNOFF FAIL, 25 passed, hold met at every corner (pending row stale), routing 44 corner-spacing markers (M2 8, M3 36) and drc 29 (M2.S.6 3, M3.S.6 26), each between a new and a held wire, which the router does not check against special wiring; own checks: scan flush, four-state, power (idle 4.6%, half rate 52.9%, static 9.6%, full 22.75 mW, estimates) and SLVT 3.5% pass, clk_pix insertion 391.6 ps and skew 140.4 ps missed, clk_reg 200.4/23.5 ps; bad-input runs all reject (eco-closure.rst, section 10)"
+60,release-build-third,c08ec00,5_route,-26.2,-110.9,25.0,0,,,"make signoff THREADS=14 SIGNOFF_CORES=14 at nice 19 in a fresh clone with an empty build folder (advanced to f72e71b and 09ec9c5 during its route; only the ECO stages' inputs changed), beside runs 59 and 61: synthesis 54 s, floorplan 31 s, grid 135 s, placement 377 s, tree 645 s (setup -9.9 ps, hold -32.8 ps), global route 452 s (setup -26.2 ps), all as runs 40 and 50; the detailed route's pass 0 ended with 12,535 violations as in run 40; in pass 1 its make was stopped by a pkill whose pattern matched both build folders' make commands, and the orphaned route was then stopped too, so no routed result"
+61,release-eco-rounds-first,09ec9c5,6_eco,,,,,,,"make signoff THREADS=14 SIGNOFF_CORES=14 in run 50's build folder with the rounds: ECO 95 cells, round 1 routed 252 nets (passes 0 to 5, 0 violations, 1,127 s), the check read 12 tiles in 303 s: 582 markers, 52 naming a net of the round, among them single-net end-of-line and spacing markers on new clock nets that the router had cleared in its scratch session; 68 nets went to round 2, which was stopped to keep only markers between a round's net and a held net (7b7d268)"

@@ -17,21 +17,27 @@ the unit that holds them, and the `clk_pix` tree from its buffers and gates to t
 database of the same build with its clock tree is runs/layout_cts.png (drawn by the same scripts), and the
 placed picture of run 9 is runs/layout_place.png.
 
-**The design is not signed off: hold misses by 12.5 ps at two endpoints.** `make signoff THREADS=14
-SIGNOFF_CORES=14` (run 54, commit 33d4b99) ran in the build folder of the clean build of run 50, whose stages
-through the detailed route were unchanged (they repeat run 40 exactly at ten and at fourteen threads: 0
-router violations, setup -12.0 ps). For the first time the ECO's reroute finished. The ECO now also reroutes
-from the start the nets of pins that their wire touches at a gcell line away from every preferred access
-point, which is where the earlier DRT-1231 stops lay (runs/eco-closure.rst, section 7, found by
-runs/gcell-contact-probe.py, run 52), and this time no pass stopped. The reroute took 2 h 04 min with 0 violations. The finish stage, the views (VIEWS PASS) and the whole
-`signoff run` in both modes followed: setup (+7.6 ps), clock-pin slew, port-register skew and electrical are
-now met. With the pending rows renewed and `--record` (run 55) the run ends
-**SIGNOFF OPEN: slack (hold) only** (the figure is in the targets table). The hold miss, from the raw input
-ports to `u_seq.raw_last_q` and `raw_user_q`, comes from the ECO's timer, which gave the nets of its new clock
-buffers no parasitics. A new stage, `make eco-hold` (flow/eco_hold.tcl), repairs hold on the rerouted database's
-own extracted parasitics and reroutes what that changes (7 hold buffers on this build, run 56); no build has
-yet run it through `make signoff`, so the hold miss stays open (runs/eco-closure.rst, section 9). Release 1.0
-is not made.
+**The design is not signed off.** The figures in the table below come from run 54 (`make signoff`, commit
+33d4b99) and its record run 55, on which the whole sign-off ended **SIGNOFF OPEN: slack (hold) only**: hold
+missed by 12.5 ps at two endpoints because the ECO's timer had no parasitics for the nets of its new clock
+buffers. Since then (runs/eco-closure.rst, section 10):
+
+- The ECO and a new hold stage (`make eco-hold`, flow/eco_hold.tcl, which repairs hold on the ECO's own
+  extracted parasitics) route only the nets that they change, with every other routed net held as fixed
+  special wiring in a scratch session (flow/reroute.sh, flow/reroute.py, flow/reroute.tcl). In run 59
+  (commit f72e71b, run 50's build folder with its stages through the route) the ECO's reroute of 252 nets
+  took 1,058 s instead of 7,425 s, the hold stage's 30 nets 177 s, and the whole sign-off run met hold at
+  every corner in both modes, with setup at +7.8 ps in the flow's timer.
+- But that sign-off run failed `routing` and `drc`: 44 corner-to-corner spacing markers between new and
+  held wires, which the router does not check against special wiring. Each reroute now runs in rounds: the
+  router's own checker (`drt::check_drc`) reads the spliced database where the round's new wires reach, and
+  the nets of every marker between a new and a held wire are routed again in the next round (commits
+  09ec9c5 and 7b7d268). On the ECO of run 62 the check found the same 44 markers.
+- Run 62 (`make signoff`, commit 7b7d268, in the same build folder) was still running at the commit that
+  last changed this paragraph, so no sign-off run has yet judged a database with the rounds.
+
+Release 1.0 is not made, and a clean `make signoff` from an empty build folder has not been run to the end at
+these commits (run 60 repeated runs 40 and 50 through the first pass of the detailed route and was stopped).
 
 **RTL freeze is declared** on the RTL of commit c06d9bd. One change came after it, with a failing test as its
 reason: the previous-white port keeps a frame start that a pixel reset finds parked (doc/design_review.rst,
@@ -55,7 +61,7 @@ checks and the views come from run 54 (`make signoff`, `make views`) on the same
 | Line and branch coverage | at least 90% each | 100% of lines, 99.4% of branches | sign-off coverage, run 55 | met |
 | Mutants | 26 of 30, 14 of 20 in control | 100% and 100% | sign-off mutants, run 55 | met |
 | Setup, both modes, SS | no negative slack | +7.6 ps (-12.0 ps before the ECO, run 41) | sign-off slack, run 55 | met |
-| Hold, both modes, SS and FF | no negative slack | -12.5 ps at FF, -10.2 ps at SS, at 1 to 2 of 20,743 endpoints (s_raw_tlast to u_seq.raw_last_q) | sign-off slack, run 55 | missed |
+| Hold, both modes, SS and FF | no negative slack | -12.5 ps at FF, -10.2 ps at SS, at 1 to 2 of 20,743 endpoints (s_raw_tlast to u_seq.raw_last_q); met at every corner in both modes on run 59's database after the hold stage, whose routing and drc failed | sign-off slack, runs 55 and 59 | missed (run 55), met (run 59) |
 | Clock-pin slew at TT | at most 60 ps | met on every clock pin (163.5 ps on 26 pins before the ECO, run 41) | sign-off clocks, run 55 | met |
 | Port-register skew, clk_pix | within 5% of the period (46.3 ps) | met (52.4 ps before the ECO, run 41) | sign-off clocks, run 55 | met |
 | clk_pix insertion delay | at most 350 ps | 372.4 ps (357.2 ps before the ECO, run 42) | scripts/physical.tcl, run 54 | missed |
@@ -95,10 +101,12 @@ Closed:
   width marker, a shorter gated clock tree.
 - The ECO stage: its far-sink clock buffers, the buffers ahead of the raw input registers' leaves, the slew
   repair, setup sizing and the buffer ahead of the late-enabled stage gate met setup (+7.6 ps), clock-pin slew,
-  port-register skew and electrical on the rerouted database (runs 54 and 55). Its reroute did not stop on
-  DRT-1231 in run 54, the first to reroute from the start the nets of pins that their wire touches at a gcell
-  line away from every preferred access point (423 nets, 0 violations in 2 h 04 min); one run is all the
-  evidence so far.
+  port-register skew and electrical on the rerouted database (runs 54 and 55, and again in run 59).
+- Hold after the ECO: the hold stage on the ECO's extracted parasitics met hold at every corner in both modes
+  in run 59's sign-off run (10 hold buffers).
+- The incremental reroute: both ECO stages route only the nets they change, with the rest held (run 59: 1,058 s
+  for the ECO's 252 nets, 177 s for the hold stage's 30, against 7,425 s for a whole-die reroute of 423 nets in
+  run 54); the DRT-1231 stops of the whole-die reroutes cannot recur, since held wires are never ripped up.
 - Hand-off views built by `make finish` and read back by `make views` (VIEWS PASS on run 54's database), with a
   bad-input run (`make views-bad`) seen to fail on a truncated LEF (run 43).
 - The project's own checks on run 54's final database with its SPEF: scan flush through all eight chains,
@@ -106,26 +114,25 @@ Closed:
   as it must (run 54).
 
 Open:
-- Hold: -12.5 ps at FF (-10.2 ps at SS) at one or two endpoints in both modes, from `s_raw_tlast` and
-  `s_raw_tuser` to the raw input registers, on run 54's database. The ECO's timer had no parasitics for the nets
-  of its new clock buffers, so it saw +6.8 ps there; the capture clock came 17.8 ps later after the reroute.
-  The new stage `eco-hold` (flow/eco_hold.tcl) repairs hold on the rerouted database with its own SPEF; its
-  steps, run as a trial outside the flow on run 54's database (run 56), need 7 hold buffers and a reroute of
-  131 nets. No build has run the stage through `make signoff`, and no database with the repair has been judged
-  by sign-off.
-- The ECO's reroute still runs over the whole die in its first three passes (about 1 h 35 min of its 2 h 04 min,
-  against 2 h 48 min for the first route's detailed route), so the incremental reroute that the closure asked
-  for is not met.
+- Sign-off of a database with the reroute's rounds: run 59's database failed `routing` and `drc` on 44
+  corner-spacing markers between new and held wires (section 10 of runs/eco-closure.rst); the rounds that
+  find and reroute them (commit 7b7d268) have not yet been judged by a sign-off run.
 - Clock tree: the clk_pix tree at 372.4 ps insertion and 121.0 ps skew (run 54; 357.2 and 116.1 ps before the
-  ECO, whose far-sink buffers add a stage at the latest sinks). The skew stays a miss after four attempts.
+  ECO, whose far-sink buffers add a stage at the latest sinks), and 391.6 and 140.4 ps on run 59's database,
+  whose latest sink sits 92.2 ps behind one far-sink buffer; the cause of that change was not found. The skew
+  stays a miss after four attempts.
 - Detailed routing takes 2 h 58 min at ten threads (2 h 48 min at fourteen, run 50); the clustered tree buffers
-  were not its cause (runs/route-runtime.rst), and the cause is still open.
+  were not its cause (runs/route-runtime.rst), and the cause is still open. Its first pass leaves 12,535
+  violations (runs 40, 50 and 60), most on M2 (3,090 end-of-line keep-out, 2,221 rechecks and 1,210 shorts) and
+  M3, and passes 1 to 3 repairing them take about 2 h; a global-route adjustment that moves wires off M2 is the
+  next thing to judge, with a full route.
 - Finding 7 (a placement that follows the data flow) was not tried: global route uses 10.75% of the routing
   resources with no overflow (run 40), so it cannot judge the change, and only a detailed route of about 3 h can.
-- Run 54 redid the ECO and later stages in the build folder of run 50, whose earlier stages a clean build of
-  commit 33d4b99 repeats (those stages' inputs did not change, and runs 40 and 50 gave the same figures at ten
-  and fourteen threads); a clean `make signoff` from an empty build folder at that commit has not been run to the
-  end.
+- Runs 54, 59 and 62 redid the ECO and later stages in the build folder of run 50, whose earlier stages a clean
+  build repeats (runs 40, 50 and 60 gave the same figures through the first pass of the detailed route at ten
+  and fourteen threads); a clean `make signoff` from an empty build folder has not been run to the end at these
+  commits. With both reroutes now taking minutes, such a build takes about 3 h 15 min to the routed database,
+  plus the two ECO stages, the finish stage and the sign-off run (about 1 h 30 min in run 59).
 - Release 1.0 (a clean `make signoff` start to end with a `--release` run) is not made.
 
 ## Using the repository
@@ -136,16 +143,17 @@ The test command, which CI runs through .ci/run, is:
 
 It runs `signoff run signoff/blanding_tnr.toml --only lock,design,bench,coverage,mutants`, the case check
 `python3 model/gen_cases.py --check`, the four-state check and its bad-input test, synthesis and the flow
-through placement with the constraint and supply checks, the floorplan check and its bad-input test, and
+through placement with the constraint and supply checks, the floorplan check and its bad-input test, the
+reroute's router-verdict check and its database check on bad inputs (`reroute-check`, `reroute-bad`), and
 `signoff run --early` on the placed database. Other targets:
 
 | Target | What it does |
 |---|---|
-| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `eco-hold`, `finish` | one flow stage, each redone only when its inputs' content changes |
+| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `eco-hold`, `finish` | one flow stage, each redone only when its inputs' content changes (the stamps hash the inputs' path names too, so run each build folder with the same relative `BUILD`) |
 | `make views` | every hand-off view (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, the SDC of each mode, the model) read back in fresh sessions, and the Liberty compared with flat timing |
 | `make views-bad` | the read-back on a copy of the views with a truncated LEF, which must fail |
 | `make picture` | the final layout picture (build/blanding_tnr/layout_final.png) |
-| `make signoff` | every stage to GDS, then the whole `signoff run`, the project's checks and their bad-input runs (run 40 took 3 h 33 min to the routed database at ten threads and run 50 3 h 7 min at fourteen; the ECO stage took 2 h 8 min in run 54, the finish stage, sign-off run and checks about 50 min more) |
+| `make signoff` | every stage to GDS, then the whole `signoff run`, the project's checks and their bad-input runs (run 40 took 3 h 33 min to the routed database at ten threads and run 50 3 h 7 min at fourteen; in run 59 the ECO stage took 26 min and the hold stage 10 min, the finish stage, sign-off run and checks about 55 min more) |
 | `make checks`, `make checks-bad` | scan flush, four-state check, physical report and power, and their bad-input runs |
 
 Databases are saved after every stage in build/blanding_tnr. The build folder is meant to be a link to a
