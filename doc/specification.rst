@@ -846,23 +846,33 @@ at both corners, in this order:
 6. Hold is repaired with a 5 ps margin.
 
 Only new and resized cells move in the legalization. The nets on changed cells lose their wires and are
-routed again, alone (``flow/reroute.sh``): every other routed signal net is held as special wiring with
-its exact shapes, in a scratch session read from DEF, so the router cannot rip up an untouched net, and
-its new wires are copied back into the edited database, each checked shape by shape. The router does not
-check corner-to-corner spacing against special wiring, so each round's new wires are then checked by the
-router's own checker on the spliced database, on the tiles of the die that they reach; the nets of every
-marker that names one of them lose their wires and are routed in the next round, with the rest held, up
-to four rounds, and the stage fails if a marker remains. A reroute of the whole database took about two
-hours for the ECO's 423 nets and stopped on pins without access points (DRT-1231) at nets that the ECO had
-not touched (runs/eco-closure.rst).
+routed again. If the router stops on a pin without an access point (DRT-1231) at a cell that the ECO did
+not touch, the stage lists the cells that it names and runs again in a fresh session, in which their nets
+lose their wires from the start, at most three attempts in all; a second route in the same session reuses
+the first one's pin access and stopped on the same pin. The four cells at which the release build's ECO
+stopped (``u_prev_fifo`` entry 26 bit 6, ``u_white_line1`` word 49, ``histogram`` bit 356 and ``u_spatial``
+operand 16 bit 7) are listed in ``flow/eco.tcl`` from the start, so a route that repeats that database does
+not spend an attempt on them. Each of those pins is touched by its own net's wire at a vertex on a gcell
+line, with the pin's preferred access point across the line, and a later pass whose worker ends at that
+line finds the wire on the pin and no access point in its box. So the nets of every pin of that kind in
+the routed database also lose their wires from the start (151 nets in the release build, runs.csv run 54,
+whose reroute ran without a stop).
 
 The ECO's timer has the routed database's parasitics, which hold nothing for the nets that the ECO
 creates, so it takes them as wires of no length. On the release build this hid 17.8 ps of the raw input
 registers' capture clock behind three new clock buffers, and hold missed by 12.5 ps at FF after the
 reroute (runs.csv runs 54 and 55). So a second stage, ``flow/eco_hold.tcl``, times the ECO's rerouted
-database on its own extracted parasitics, repairs hold with the same 5 ps margin and reroutes what that
-changes in the same way; with nothing to repair it keeps the database. On the release
-build it inserts 7 hold buffers (runs.csv run 56, a copy of its steps outside the flow). In both repairs the scan inputs carry their shift-mode budgets and ``scan_en`` is left
+database on its own extracted parasitics and repairs hold with the same 5 ps margin (7 hold buffers on run
+54's ECO database, runs.csv run 56, and 10 on run 59's); with nothing to repair it keeps the database. Its changed nets are routed
+alone (``flow/reroute.sh``): every other routed signal net is held as special wiring with its exact shapes,
+in a scratch session read from DEF, so the router cannot rip up an untouched net, and the new wires are
+copied back into the edited database, each checked shape by shape. The router does not check
+corner-to-corner spacing against special wiring, so each round's new wires are then checked by the router's
+own checker on the spliced database, on the tiles of the die that they reach; the nets of every marker
+between a new and a held wire lose their wires and are routed in the next round, up to four rounds, and the
+stage fails if a marker remains. On the ECO's 252 nets these rounds did not converge (44, 22, 32 and 54
+markers in rounds 1 to 4 of run 62), so the ECO keeps its reroute of the whole database; on the hold stage's
+30 nets of run 59 a second round of 8 nets left no marker (run 63; runs/eco-closure.rst, section 10). In both repairs the scan inputs carry their shift-mode budgets and ``scan_en`` is left
 free, so the shift paths from ``scan_in`` and along the chains are repaired in the same session as the
 functional paths.
 

@@ -367,9 +367,10 @@ not touched. The stages now route the changed nets alone
   placement, saves the stage's database and extracts it.
 
 The held nets keep their own wires in the database; the special shapes
-exist only in the scratch session. The DRT-1231 retry of the ECO, its list
-of stop cells and the gcell-line rule of section 7 were removed, since
-held wires are never ripped up.
+exist only in the scratch session. For runs 58 to 62 the ECO's DRT-1231
+retry, its list of stop cells and the gcell-line rule of section 7 were
+removed, since held wires are never ripped up; they are back with the
+ECO's whole-database reroute (end of this section).
 
 Run 57 tried it on run 54's ECO database with 130 nets' wires taken off
 (120 signal and 10 clock nets drawn with a fixed seed,
@@ -444,17 +445,53 @@ remains after four rounds. Markers that name none of the round's nets
 tiles, none of which sign-off reports) are left to sign-off. On run 59's
 hold-stage database the check found the four corner-spacing markers of
 that stage's nets that sign-off had reported, and a second round of their
-8 nets left none (188 s for three tiles).
+8 nets left none (run 63, 188 s for three tiles).
+
+Run 62 (``make signoff`` at 7b7d268 in the same build folder) ran the
+ECO in rounds. The check found exactly the 44 markers that sign-off had
+reported on run 59 (the same edits give the same first round), but the
+rounds did not converge:
+
+=====  ======  ===============  ==================  =================
+Round  Nets    Detailed route   Check (tiles)       Markers on round
+=====  ======  ===============  ==================  =================
+1      252     1,247 s          381 s (12)          44
+2      66      1,007 s          358 s (12)          22
+3      30      929 s            431 s (11)          32
+4      35      851 s            382 s (9)           54
+=====  ======  ===============  ==================  =================
+
+Each round's reroute of a few nets spread over the die made new
+corner-spacing markers with other held wires, often on the same few
+nets (``net2580``, ``net2583`` and ``net2592`` of the raw line buffers'
+dense rows in rounds 2 to 4), and the stage failed after round 4 as it
+must. A round also costs about as much for 30 nets as for 252, since the
+router's first two passes visit every window that a listed net's guide
+touches. A whole-database ``detailed_route`` on round 3's spliced
+database, where no wire is special (run 64, eight threads at lower
+priority beside run 62), spent its pass 0 visiting the whole die (10% in
+4 min 37 s) and was still running when this was written.
+
+So the ECO goes back to the whole-database reroute of run 54 (its
+``flow/eco.tcl`` and Makefile recipe as at commit b3a2c1f, with the
+gcell-line rule and the DRT-1231 retry), which routed clean in 2 h 04
+min, and only the hold stage, whose few nets lie together, keeps the
+held-wire reroute with rounds. No build has run that combination.
 
 11. What stays open
 -------------------
 
-* No sign-off run has yet judged a database rerouted in rounds (run 62
-  was still running when this section was last changed).
-* A round costs about as much for a few nets spread over the die as for
-  many: in run 62 the router's pass 0 took 5 min 37 s for round 2's 66
-  nets against 6 min 54 s for round 1's 252, pin access 2 to 3 minutes
-  each, and the check of 12 tiles about 6 minutes.
+* No database rerouted with the held wires has passed sign-off: run 59's
+  failed routing and drc on the router's blind spot, and run 62's ECO
+  rounds did not converge. The committed flow (whole-database ECO reroute,
+  held-wire hold stage with rounds) has not been run; a clean build of it
+  takes about 3 h 15 min to the route, 2 h for the ECO and about 1 h 30
+  min for the hold stage, finish and sign-off.
+* The blind spot itself: the router does not check corner spacing
+  against special wiring. Ways not yet tried: keeping the held nets near
+  the changed ones as regular nets in the scratch session, or repairing
+  the spliced database with single router steps limited to the markers'
+  windows.
 * A clean build from an empty folder has not been run to the end at
   these commits (run 60 was stopped in its route's pass 1).
 * The pixel tree: insertion 372.4 ps and skew 121.0 ps by

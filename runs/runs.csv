@@ -60,3 +60,6 @@ run,id,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,note
 59,release-eco-held,f72e71b,signoff,7.8,0.0,5.9,0,73,23675.6,"make signoff THREADS=14 SIGNOFF_CORES=14 in run 50's build folder: ECO 95 cells, 252 nets rerouted with the rest held, passes 0 to 5 with 568, 34, 20, 6, 6 and 0 violations, detailed route 1,058 s, stage 1,572 s (run 54: 7,664 s), setup +7.8 ps, hold -11.9 ps; hold stage 10 buffers (19 cells), 30 nets, passes 10 and 0, detailed route 177 s, stage 628 s, setup +7.8 ps, hold +5.9 ps; finish; whole sign-off run in both modes: SIGNOFF FAIL, 25 passed, hold met at every corner (pending row stale), routing 44 corner-spacing markers (M2 8, M3 36) and drc 29 (M2.S.6 3, M3.S.6 26), each between a new and a held wire, which the router does not check against special wiring; own checks: scan flush, four-state, power (idle 4.6%, half rate 52.9%, static 9.6%, full 22.75 mW, estimates) and SLVT 3.5% pass, clk_pix insertion 391.6 ps and skew 140.4 ps missed, clk_reg 200.4/23.5 ps; bad-input runs all reject (eco-closure.rst, section 10)"
 60,release-build-third,c08ec00,5_route,-26.2,-110.9,25.0,0,,,"make signoff THREADS=14 SIGNOFF_CORES=14 at nice 19 in a fresh clone with an empty build folder (advanced to f72e71b and 09ec9c5 during its route; only the ECO stages' inputs changed), beside runs 59 and 61: synthesis 54 s, floorplan 31 s, grid 135 s, placement 377 s, tree 645 s (setup -9.9 ps, hold -32.8 ps), global route 452 s (setup -26.2 ps), all as runs 40 and 50; the detailed route's pass 0 ended with 12,535 violations as in run 40; in pass 1 its make was stopped by a pkill whose pattern matched both build folders' make commands, and the orphaned route was then stopped too, so no routed result"
 61,release-eco-rounds-first,09ec9c5,6_eco,,,,,,,"make signoff THREADS=14 SIGNOFF_CORES=14 in run 50's build folder with the rounds: ECO 95 cells, round 1 routed 252 nets (passes 0 to 5, 0 violations, 1,127 s), the check read 12 tiles in 303 s: 582 markers, 52 naming a net of the round, among them single-net end-of-line and spacing markers on new clock nets that the router had cleared in its scratch session; 68 nets went to round 2, which was stopped to keep only markers between a round's net and a held net (7b7d268)"
+62,release-eco-rounds,7b7d268,6_eco,,,,,,,"make signoff THREADS=14 SIGNOFF_CORES=14 in run 50's build folder with rounds that keep only markers between a round's net and a held net: ECO 95 cells; round 1 252 nets (detailed route 1,247 s, check of 12 tiles 381 s, 44 corner-spacing markers, the same 44 that sign-off reported on run 59), round 2 66 nets (1,007 s, 358 s, 22), round 3 30 nets (929 s, 431 s, 32), round 4 35 nets (851 s, 382 s, 54); the stage failed after round 4 as written, so no database; the ECO went back to its whole-database reroute (eco-closure.rst, section 10)"
+63,hold-round-trial,09ec9c5,6_eco_hold,,,,,0,,"flow/reroute.py tiles, flow/reroute_drc.tcl and one more round of flow/reroute.sh on a copy of run 59's hold-stage database (spliced, before its close), eight threads beside runs 59 and 61: the check of 4 tiles (160 s) found 205 markers, 4 of them corner-spacing markers between the stage's nets and held nets, the four that sign-off had reported; round 2 routed their 8 nets (detailed route 113 s, 0 violations) and its check of 3 tiles (188 s) found no marker on them; run before run 61"
+64,whole-db-repair-trial,7b7d268,6_eco,,,,,,,"detailed_route on round 3's spliced ECO database of run 62, where no wire is special, eight threads at lower priority beside run 62: pin access 8 min 45 s, then pass 0 visited the whole die (10% after 4 min 37 s, 20% after about 9 min, 0 violations so far); still running at this commit"

@@ -23,18 +23,19 @@ missed by 12.5 ps at two endpoints because the ECO's timer had no parasitics for
 buffers. Since then (runs/eco-closure.rst, section 10):
 
 - The ECO and a new hold stage (`make eco-hold`, flow/eco_hold.tcl, which repairs hold on the ECO's own
-  extracted parasitics) route only the nets that they change, with every other routed net held as fixed
-  special wiring in a scratch session (flow/reroute.sh, flow/reroute.py, flow/reroute.tcl). In run 59
+  extracted parasitics) were made to route only the nets that they change, with every other routed net held as
+  fixed special wiring in a scratch session (flow/reroute.sh, flow/reroute.py, flow/reroute.tcl). In run 59
   (commit f72e71b, run 50's build folder with its stages through the route) the ECO's reroute of 252 nets
   took 1,058 s instead of 7,425 s, the hold stage's 30 nets 177 s, and the whole sign-off run met hold at
   every corner in both modes, with setup at +7.8 ps in the flow's timer.
-- But that sign-off run failed `routing` and `drc`: 44 corner-to-corner spacing markers between new and
-  held wires, which the router does not check against special wiring. Each reroute now runs in rounds: the
-  router's own checker (`drt::check_drc`) reads the spliced database where the round's new wires reach, and
-  the nets of every marker between a new and a held wire are routed again in the next round (commits
-  09ec9c5 and 7b7d268). On the ECO of run 62 the check found the same 44 markers.
-- Run 62 (`make signoff`, commit 7b7d268, in the same build folder) was still running at the commit that
-  last changed this paragraph, so no sign-off run has yet judged a database with the rounds.
+- But that sign-off run failed `routing` and `drc` on 44 corner-to-corner spacing markers between new and
+  held wires: the router does not check that rule against special wiring. Reroutes then ran in rounds, each
+  checked by the router's own checker on the spliced database, with the nets of every new marker routed again.
+  On the hold stage's nets one more round cleared the markers (run 63), but on the ECO's they did not
+  converge (44, 22, 32 and 54 markers in rounds 1 to 4, run 62), and the stage failed.
+- So the committed flow keeps the ECO's whole-database reroute of run 54 (2 h 04 min, clean in run 54) and uses
+  the held-wire reroute with rounds only in the hold stage. No build has run this combination, so no database
+  with hold met has yet passed the whole sign-off run.
 
 Release 1.0 is not made, and a clean `make signoff` from an empty build folder has not been run to the end at
 these commits (run 60 repeated runs 40 and 50 through the first pass of the detailed route and was stopped).
@@ -103,10 +104,7 @@ Closed:
   repair, setup sizing and the buffer ahead of the late-enabled stage gate met setup (+7.6 ps), clock-pin slew,
   port-register skew and electrical on the rerouted database (runs 54 and 55, and again in run 59).
 - Hold after the ECO: the hold stage on the ECO's extracted parasitics met hold at every corner in both modes
-  in run 59's sign-off run (10 hold buffers).
-- The incremental reroute: both ECO stages route only the nets they change, with the rest held (run 59: 1,058 s
-  for the ECO's 252 nets, 177 s for the hold stage's 30, against 7,425 s for a whole-die reroute of 423 nets in
-  run 54); the DRT-1231 stops of the whole-die reroutes cannot recur, since held wires are never ripped up.
+  in run 59's sign-off run (10 hold buffers), on a database that failed routing and drc for the reason below.
 - Hand-off views built by `make finish` and read back by `make views` (VIEWS PASS on run 54's database), with a
   bad-input run (`make views-bad`) seen to fail on a truncated LEF (run 43).
 - The project's own checks on run 54's final database with its SPEF: scan flush through all eight chains,
@@ -114,9 +112,12 @@ Closed:
   as it must (run 54).
 
 Open:
-- Sign-off of a database with the reroute's rounds: run 59's database failed `routing` and `drc` on 44
-  corner-spacing markers between new and held wires (section 10 of runs/eco-closure.rst); the rounds that
-  find and reroute them (commit 7b7d268) have not yet been judged by a sign-off run.
+- Sign-off after the hold stage: no database with hold met has passed routing and drc. The held-wire reroute
+  is fast (minutes against about two hours) but the router does not check corner spacing against the held
+  wires, and rounds of checking and rerouting did not converge on the ECO's 252 nets (run 62). The committed
+  flow (whole-database ECO reroute, held-wire hold stage with rounds) has not been run.
+- The incremental reroute that the closure asked for is met only in the hold stage; the ECO's reroute still
+  covers the whole die (1 h 35 min of its 2 h 04 min in its first three passes, run 54).
 - Clock tree: the clk_pix tree at 372.4 ps insertion and 121.0 ps skew (run 54; 357.2 and 116.1 ps before the
   ECO, whose far-sink buffers add a stage at the latest sinks), and 391.6 and 140.4 ps on run 59's database,
   whose latest sink sits 92.2 ps behind one far-sink buffer; the cause of that change was not found. The skew
@@ -131,8 +132,8 @@ Open:
 - Runs 54, 59 and 62 redid the ECO and later stages in the build folder of run 50, whose earlier stages a clean
   build repeats (runs 40, 50 and 60 gave the same figures through the first pass of the detailed route at ten
   and fourteen threads); a clean `make signoff` from an empty build folder has not been run to the end at these
-  commits. With both reroutes now taking minutes, such a build takes about 3 h 15 min to the routed database,
-  plus the two ECO stages, the finish stage and the sign-off run (about 1 h 30 min in run 59).
+  commits. Such a build takes about 3 h 15 min to the routed database, 2 h 10 min for the ECO, and about
+  1 h 30 min for the hold stage, the finish stage and the sign-off run, about 6 h 55 min in all.
 - Release 1.0 (a clean `make signoff` start to end with a `--release` run) is not made.
 
 ## Using the repository
@@ -153,7 +154,7 @@ reroute's router-verdict check and its database check on bad inputs (`reroute-ch
 | `make views` | every hand-off view (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, the SDC of each mode, the model) read back in fresh sessions, and the Liberty compared with flat timing |
 | `make views-bad` | the read-back on a copy of the views with a truncated LEF, which must fail |
 | `make picture` | the final layout picture (build/blanding_tnr/layout_final.png) |
-| `make signoff` | every stage to GDS, then the whole `signoff run`, the project's checks and their bad-input runs (run 40 took 3 h 33 min to the routed database at ten threads and run 50 3 h 7 min at fourteen; in run 59 the ECO stage took 26 min and the hold stage 10 min, the finish stage, sign-off run and checks about 55 min more) |
+| `make signoff` | every stage to GDS, then the whole `signoff run`, the project's checks and their bad-input runs (run 40 took 3 h 33 min to the routed database at ten threads and run 50 3 h 7 min at fourteen; the ECO stage took 2 h 8 min in run 54; in run 59 the hold stage took 10 min and the finish stage, sign-off run and checks about 55 min) |
 | `make checks`, `make checks-bad` | scan flush, four-state check, physical report and power, and their bad-input runs |
 
 Databases are saved after every stage in build/blanding_tnr. The build folder is meant to be a link to a
