@@ -470,13 +470,16 @@ router's first two passes visit every window that a listed net's guide
 touches. A whole-database ``detailed_route`` on round 3's spliced
 database, where no wire is special (run 64, eight threads at lower
 priority beside run 62), spent its pass 0 visiting the whole die (10% in
-4 min 37 s) and was still running when this was written.
+4 min 37 s, 20% in about 15 min) and was stopped there without a result.
 
 So the ECO goes back to the whole-database reroute of run 54 (its
 ``flow/eco.tcl`` and Makefile recipe as at commit b3a2c1f, with the
 gcell-line rule and the DRT-1231 retry), which routed clean in 2 h 04
 min, and only the hold stage, whose few nets lie together, keeps the
-held-wire reroute with rounds. No build has run that combination.
+held-wire reroute with rounds. No build has run that combination to the
+end: run 65 started it in the same build folder about 3 h 20 min before
+the end of the working window and was still in its ECO stage at the
+commit that records it.
 
 11. What stays open
 -------------------
