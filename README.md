@@ -115,7 +115,8 @@ Open:
 - Sign-off after the hold stage: no database with hold met has passed routing and drc. The held-wire reroute
   is fast (minutes against about two hours) but the router does not check corner spacing against the held
   wires, and rounds of checking and rerouting did not converge on the ECO's 252 nets (run 62). The committed
-  flow (whole-database ECO reroute, held-wire hold stage with rounds) has not been run.
+  flow (whole-database ECO reroute, held-wire hold stage with rounds) has not been run to the end: run 65 was
+  still in its ECO stage at the last commit.
 - The incremental reroute that the closure asked for is met only in the hold stage; the ECO's reroute still
   covers the whole die (1 h 35 min of its 2 h 04 min in its first three passes, run 54).
 - Clock tree: the clk_pix tree at 372.4 ps insertion and 121.0 ps skew (run 54; 357.2 and 116.1 ps before the
