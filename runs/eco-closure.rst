@@ -477,9 +477,8 @@ So the ECO goes back to the whole-database reroute of run 54 (its
 gcell-line rule and the DRT-1231 retry), which routed clean in 2 h 04
 min, and only the hold stage, whose few nets lie together, keeps the
 held-wire reroute with rounds. No build has run that combination to the
-end: run 65 started it in the same build folder about 3 h 20 min before
-the end of the working window and was still in its ECO stage at the
-commit that records it.
+end: run 65 started it in the same build folder and was still in its
+ECO stage at the commit that records it.
 
 11. What stays open
 -------------------

@@ -63,4 +63,4 @@ run,id,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,note
 62,release-eco-rounds,7b7d268,6_eco,,,,,,,"make signoff THREADS=14 SIGNOFF_CORES=14 in run 50's build folder with rounds that keep only markers between a round's net and a held net: ECO 95 cells; round 1 252 nets (detailed route 1,247 s, check of 12 tiles 381 s, 44 corner-spacing markers, the same 44 that sign-off reported on run 59), round 2 66 nets (1,007 s, 358 s, 22), round 3 30 nets (929 s, 431 s, 32), round 4 35 nets (851 s, 382 s, 54); the stage failed after round 4 as written, so no database; the ECO went back to its whole-database reroute (eco-closure.rst, section 10)"
 63,hold-round-trial,09ec9c5,6_eco_hold,,,,,0,,"flow/reroute.py tiles, flow/reroute_drc.tcl and one more round of flow/reroute.sh on a copy of run 59's hold-stage database (spliced, before its close), eight threads beside runs 59 and 61: the check of 4 tiles (160 s) found 205 markers, 4 of them corner-spacing markers between the stage's nets and held nets, the four that sign-off had reported; round 2 routed their 8 nets (detailed route 113 s, 0 violations) and its check of 3 tiles (188 s) found no marker on them; run before run 61"
 64,whole-db-repair-trial,7b7d268,6_eco,,,,,,,"detailed_route on round 3's spliced ECO database of run 62, where no wire is special, eight threads at lower priority beside run 62: pin access 8 min 45 s, then pass 0 visited the whole die (10% after 4 min 37 s, 20% after about 15 min, 0 violations so far); stopped there to free the machine for run 65, so no result"
-65,release-eco-whole-again,b8eb260,6_eco,,,,,,,"make signoff THREADS=14 SIGNOFF_CORES=14 in run 50's build folder with the committed flow: the ECO's whole-database reroute as in run 54, then the held-wire hold stage with rounds, finish and sign-off; started about 3 h 20 min before the end of the working window and expected to need about 3 h 30 min, so it was still in its ECO stage at this commit and has no result here"
+65,release-eco-whole-again,b8eb260,6_eco,,,,,,,"make signoff THREADS=14 SIGNOFF_CORES=14 in run 50's build folder with the committed flow: the ECO's whole-database reroute as in run 54, then the held-wire hold stage with rounds, finish and sign-off; expected to need about 3 h 30 min; it was still in its ECO stage at this commit and has no result here"
