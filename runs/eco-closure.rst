@@ -490,10 +490,14 @@ ECO stage at the commit that records it.
   takes about 3 h 15 min to the route, 2 h for the ECO and about 1 h 30
   min for the hold stage, finish and sign-off.
 * The blind spot itself: the router does not check corner spacing
-  against special wiring. Ways not yet tried: keeping the held nets near
-  the changed ones as regular nets in the scratch session, or repairing
-  the spliced database with single router steps limited to the markers'
-  windows.
+  against special wiring. Nor against obstructions: in run 66, six routing
+  obstructions copied from ``net6377``'s special shapes into run 59's
+  hold-stage scratch database left ``drt::check_drc`` in the same box
+  without the ``_04440_`` marker, which the spliced database shows. So any
+  fixed shape hides the rule, and held nets near the changed ones would
+  have to stay regular wiring in the scratch session (and be copied back
+  if the router moves them). That, or repairing the spliced database with
+  single router steps limited to the markers' windows, is not yet tried.
 * A clean build from an empty folder has not been run to the end at
   these commits (run 60 was stopped in its route's pass 1).
 * The pixel tree: insertion 372.4 ps and skew 121.0 ps by
