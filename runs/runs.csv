@@ -64,4 +64,4 @@ run,id,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,note
 63,hold-round-trial,09ec9c5,6_eco_hold,,,,,0,,"flow/reroute.py tiles, flow/reroute_drc.tcl and one more round of flow/reroute.sh on a copy of run 59's hold-stage database (spliced, before its close), eight threads beside runs 59 and 61: the check of 4 tiles (160 s) found 205 markers, 4 of them corner-spacing markers between the stage's nets and held nets, the four that sign-off had reported; round 2 routed their 8 nets (detailed route 113 s, 0 violations) and its check of 3 tiles (188 s) found no marker on them; run before run 61"
 64,whole-db-repair-trial,7b7d268,6_eco,,,,,,,"detailed_route on round 3's spliced ECO database of run 62, where no wire is special, eight threads at lower priority beside run 62: pin access 8 min 45 s, then pass 0 visited the whole die (10% after 4 min 37 s, 20% after about 15 min, 0 violations so far); stopped there to free the machine for run 65, so no result"
 65,release-eco-whole-again,b8eb260,6_eco,,,,,,,"make signoff THREADS=14 SIGNOFF_CORES=14 in run 50's build folder with the committed flow: the ECO's whole-database reroute as in run 54, then the held-wire hold stage with rounds, finish and sign-off; expected to need about 3 h 30 min; it was still in its ECO stage at this commit and has no result here"
-66,obstruction-probe,7826d5e,6_eco_hold,,,,,,,"one-thread openroad session on run 59's hold-stage scratch database: drt::check_drc in the 4 x 3 um box around the _04440_ and net6377 corner-spacing marker reported nothing, as before; after six routing obstructions were created with net6377's M2 and M3 special shapes in that box, it still reported nothing, while the spliced database, where net6377 is regular wiring, shows the marker (eco-closure.rst, section 11)"
+66,obstruction-probe,7826d5e,6_eco_hold,,,,,,,"runs/obstruction-probe.tcl, one thread, on run 59's hold-stage scratch database: drt::check_drc in the 4 x 3 um box around the _04440_ and net6377 corner-spacing marker reported nothing, as before; after six routing obstructions were created with net6377's M2 and M3 special shapes in that box, it still reported nothing, while the spliced database, where net6377 is regular wiring, shows the marker (eco-closure.rst, section 11)"
