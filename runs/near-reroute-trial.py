@@ -1,0 +1,34 @@
+# ==============================================================================
+# near-reroute-trial.py   Input of the near-net reroute trial (runs.csv run 68)
+# ==============================================================================
+# Writes a stand-in for the ECO's edited database: the spliced database of
+# run 62's last round (the ECO's edits, every net routed, no fillers) with
+# the wires of the ECO's first-round nets taken off, and the list of those
+# nets, as flow/reroute.py reads them (STAGE=N). The trial then ran
+# flow/reroute.sh N with BUILD set to the trial's folder.
+#
+# Run as: openroad -python -exit runs/near-reroute-trial.py SOURCE_ODB NETS OUT_DIR
+
+import sys
+
+import odb
+
+source, nets, out = sys.argv[1], sys.argv[2], sys.argv[3]
+db = odb.dbDatabase.create()
+odb.read_db(db, source)
+block = db.getChip().getBlock()
+with open(nets) as handle:
+    names = sorted({line.strip() for line in handle if line.strip()})
+for inst in block.getInsts():
+    if inst.getMaster().getType() == "CORE_SPACER":
+        sys.exit("the source database holds fillers")
+for name in names:
+    net = block.findNet(name)
+    if net is None:
+        sys.exit(f"net {name} is not in the source database")
+    if net.getWire() is not None:
+        odb.dbWire_destroy(net.getWire())
+with open(f"{out}/N_nets.txt", "w") as handle:
+    handle.write("\n".join(names) + "\n")
+odb.write_db(db, f"{out}/N_edit.odb")
+print(f"{len(names)} nets without wires")
