@@ -23,7 +23,12 @@ stage_report 6_eco_before
 # Cells and nets before the repair
 # ------------------------------------------------------------------------------
 
-source [file join [file dirname [info script]] eco_procs.tcl]
+proc signature {inst} {
+  set nets [lmap iterm [$inst getITerms] {
+    expr {[$iterm getNet] eq "NULL" ? "" : [[$iterm getNet] getName]}
+  }]
+  return [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName] $nets]
+}
 
 set before [dict create]
 foreach inst [[block] getInsts] {
@@ -259,6 +264,89 @@ proc delay_early_port_registers {early_ps target_ps buffer} {
   return $inserted
 }
 
+# Pins that their own net's wire touches at a vertex on a gcell line, with
+# every preferred access point of the pin on the far side of that line or of
+# another. A later pass of the router whose worker ends at that line finds the
+# wire's end on the pin inside its box and none of the pin's access points,
+# and stops on DRT-1231. In the release build's routed database (runs.csv run
+# 52) 161 pins matched, among them all four at which its ECO had stopped.
+proc gcell_separated {a b lines} {
+  if {$a == $b} { return 0 }
+  if {$a < $b} {
+    set i [lsearch -sorted -integer -bisect $lines $a]
+    if {$i < 0 || [lindex $lines $i] != $a} { incr i }
+    return [expr {$i < [llength $lines] && [lindex $lines $i] < $b}]
+  }
+  set i [expr {[lsearch -sorted -integer -bisect $lines $b] + 1}]
+  return [expr {$i < [llength $lines] && [lindex $lines $i] <= $a}]
+}
+
+proc boundary_contacts {} {
+  set grid [[block] getGCellGrid]
+  set gx [lsort -integer -unique [$grid getGridX]]
+  set gy [lsort -integer -unique [$grid getGridY]]
+  foreach x $gx { set line_x($x) 1 }
+  foreach y $gy { set line_y($y) 1 }
+  set decoder [odb::dbWireDecoder]
+  set found {}
+  foreach net [[block] getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set points {}
+    $decoder begin $wire
+    while {1} {
+      set op [$decoder next]
+      if {$op == $odb::dbWireDecoder_END_DECODE} break
+      if {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+        lassign [$decoder getPoint] x y
+        if {[info exists line_x($x)] || [info exists line_y($y)]} { lappend points [list $x $y] }
+      }
+    }
+    if {[llength $points] == 0} continue
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master getType] ne "CORE"} continue
+      set box [$iterm getBBox]
+      set inside {}
+      foreach p $points {
+        lassign $p x y
+        if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} { lappend inside $p }
+      }
+      if {[llength $inside] == 0} continue
+      set ibox [$inst getBBox]
+      set x0 [$ibox xMin]; set y0 [$ibox yMin]
+      set w [$master getWidth]; set h [$master getHeight]
+      set aps {}
+      foreach ap [$iterm getPrefAccessPoints] {
+        lassign [$ap getPoint] ax ay
+        switch [$inst getOrient] {
+          R0   { lappend aps [list [expr {$x0 + $ax}] [expr {$y0 + $ay}]] }
+          MX   { lappend aps [list [expr {$x0 + $ax}] [expr {$y0 + $h - $ay}]] }
+          MY   { lappend aps [list [expr {$x0 + $w - $ax}] [expr {$y0 + $ay}]] }
+          R180 { lappend aps [list [expr {$x0 + $w - $ax}] [expr {$y0 + $h - $ay}]] }
+          default { error "eco: orientation [$inst getOrient] of [$inst getName]" }
+        }
+      }
+      foreach p $inside {
+        lassign $p x y
+        set apart 1
+        foreach q $aps {
+          lassign $q qx qy
+          if {![gcell_separated $x $qx $gx] && ![gcell_separated $y $qy $gy]} { set apart 0; break }
+        }
+        if {$apart} {
+          lappend found [list [$inst getName] [[$iterm getMTerm] getName] $net $x $y]
+          break
+        }
+      }
+    }
+  }
+  $decoder -delete
+  return $found
+}
+
 # ------------------------------------------------------------------------------
 # Repair on extracted parasitics
 # ------------------------------------------------------------------------------
@@ -320,18 +408,122 @@ foreach inst [[block] getInsts] {
   }
 }
 
+# The router can stop on DRT-1231 (a pin without an access point) at a cell
+# that the ECO did not touch, in a later pass where it rips up that cell's
+# routed nets (release build: u_prev_fifo.entries[26][6]/SI in runs.csv runs
+# 40 and 48, and u_white_lines.u_white_line1.word[49]/SE in run 48). The
+# nets of every cell within 1 um of a changed cell were rerouted too in run
+# 48, and the same pin failed; a second detailed_route in the same session
+# reused the first one's pin access and could not mend it. So a failed
+# attempt lists the cells that the router named in 6_eco_access.txt, with
+# the routed database's stamp, and the stage runs again in a fresh session,
+# in which those cells' nets lose their wires from the start.
+#
+# The cells that stopped the release build's ECO are listed here as well,
+# so that a build whose route repeats that database does not spend an
+# attempt on them: the first two from runs 40 and 48, the last two from
+# the first attempt of run 50, whose stages up to the route gave the same
+# figures at fourteen threads as run 40 at ten. Runs 49 and 50 routed the
+# nets of the cells listed at their start through passes 0 and 1 without a
+# stop at them. The stops are not a missing access point: a fresh
+# pin_access on the routed database gave these pins the same preferred
+# access points as the route had saved (run 51). Each of the four pins is
+# touched by its own net's wire at a vertex on a gcell line, with its
+# preferred access point across that line (run 52), which boundary_contacts
+# now finds for every pin of the database; the list stays as the record of
+# the stops. A cell of this list that the database does not hold is
+# reported and skipped.
+set known_stops {
+  {u_prev_fifo.entries\[26\]\[6\]$_DFF_P_}
+  {u_white_lines.u_white_line1.word\[49\]$_DFF_P_}
+  {histogram\[356\]$_DFF_P_}
+  {u_spatial.operand_q\[16\]\[7\]$_DFF_P_}
+}
+set access_file [file join $::env(BUILD) 6_eco_access.txt]
+set route_stamp [string trim [exec cat [file join $::env(BUILD) stamps 5_route]]]
+set listed {}
+if {[file exists $access_file]} {
+  set lines [split [string trim [exec cat $access_file]] "\n"]
+  if {[lindex $lines 0] eq "route $route_stamp"} { set listed [lrange $lines 1 end] }
+}
+foreach cell $known_stops {
+  if {[[block] findInst $cell] eq "NULL"} {
+    puts "eco: known DRT-1231 cell $cell is not in this database, skipped"
+  } elseif {[lsearch -exact $listed $cell] < 0} {
+    lappend listed $cell
+  }
+}
+set neighbours 0
+foreach cell $listed {
+  set inst [[block] findInst $cell]
+  if {$inst eq "NULL"} { error "eco: $access_file names $cell, which the database does not hold" }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $touched [$net getName]]} {
+      dict set touched [$net getName] $net
+      incr neighbours
+    }
+  }
+}
+puts "eco: [llength $listed] cells listed by earlier DRT-1231 stops"
+
+# The nets of pins that their wire touches at a gcell line away from their
+# access points (boundary_contacts) are rerouted too, so that no later pass
+# meets them. The list is kept as a report.
+set boundary 0
+set out [open [file join $::env(BUILD) reports 6_eco_boundary_contacts.txt] w]
+foreach found [boundary_contacts] {
+  lassign $found inst_name pin net x y
+  puts $out [format "%s/%s %s (%.3f, %.3f) um" $inst_name $pin [$net getName] [microns $x] [microns $y]]
+  if {![dict exists $touched [$net getName]]} {
+    dict set touched [$net getName] $net
+    incr boundary
+  }
+}
+close $out
+puts "eco: $boundary nets rerouted for pins touched at a gcell line away from their access points"
+puts "eco: $changed cells new or changed, [dict size $touched] nets to reroute ($neighbours on listed cells, $boundary at gcell-line contacts)"
+
 foreach net [dict values $touched] {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
-puts "eco: $changed cells new or changed, [dict size $touched] nets to reroute"
+global_route -end_incremental
 
-# The changed nets are routed in a scratch session with every other wire
-# held as it was, the nets beside them as regular wiring that the router
-# checks and may move, the rest as fixed special wiring (flow/reroute.sh),
-# and flow/eco_close.tcl fills, saves and extracts. A reroute of the whole
-# database visited the whole die in its first passes and took about two
-# hours for 423 nets (runs.csv run 54). A near net whose wire touches one
-# of its pins at a gcell line away from the pin's access points, where the
-# router stopped on DRT-1231 when it ripped such a wire up (runs 40, 48 and
-# 50, eco-closure.rst, section 7), stays special wiring.
-write_reroute 6_eco $touched
+# A DRT-1231 stop lists the cells it names for the next attempt (above); any
+# other error stops the stage.
+if {$changed > 0} {
+  set start [clock seconds]
+  if {[catch {tee -variable routed {detailed_route -droute_end_iter 64 -verbose 1}} err]} {
+    set cells {}
+    foreach {line cell} [regexp -all -inline {DRT-1231\] Pin (\S+)/[^/\s]+ does not have access point} $routed] {
+      lappend cells $cell
+    }
+    if {[llength $cells] > 0} {
+      set out [open $access_file w]
+      puts $out "route $route_stamp"
+      foreach cell [lsort -unique [concat $listed $cells]] { puts $out $cell }
+      close $out
+      puts "eco: DRT-1231 after [expr {[clock seconds] - $start}] s at [join [lsort -unique $cells] {, }]; listed in $access_file"
+    }
+    error $err
+  }
+  unset routed
+  puts "eco: detailed route of the changes took [expr {[clock seconds] - $start}] s"
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Report and save
+# ------------------------------------------------------------------------------
+
+# The database is saved before extraction, which drops the router's patches.
+save_stage 6_eco
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef [file join $::env(BUILD) 6_eco.spef]
+foreach corner {slow fast} {
+  read_spef -corner $corner [file join $::env(BUILD) 6_eco.spef]
+}
+stage_report 6_eco

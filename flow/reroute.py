@@ -11,16 +11,9 @@
 #
 #   MODE=convert  $BUILD/${STAGE}_edit.odb and ${STAGE}_nets.txt
 #                 -> ${STAGE}_held.def (held nets special, changed nets bare)
-#                 With ${STAGE}_guides.txt (flow/reroute_guides.tcl), the
-#                 held nets that come within NEAR_UM of a changed net's
-#                 global-route guide stay regular nets with their own wires
-#                 instead, listed in ${STAGE}_near.txt.
-#   MODE=splice   ${STAGE}_edit.odb, ${STAGE}_nets.txt, ${STAGE}_near.txt,
-#                 ${STAGE}_scratch.odb
-#                 -> ${STAGE}_routed.odb (the changed nets' new wires copied,
-#                    and those of the near nets that the router moved, listed
-#                    in ${STAGE}_moved.txt)
-#   MODE=tiles    ${STAGE}_routed.odb, ${STAGE}_nets.txt, ${STAGE}_moved.txt
+#   MODE=splice   ${STAGE}_edit.odb, ${STAGE}_nets.txt, ${STAGE}_scratch.odb
+#                 -> ${STAGE}_routed.odb (the changed nets' new wires copied)
+#   MODE=tiles    ${STAGE}_routed.odb, ${STAGE}_nets.txt
 #                 -> ${STAGE}_tiles.txt (the die's tiles that the new wires
 #                    reach, for flow/reroute_drc.tcl)
 #   MODE=again    ${STAGE}_routed.odb, ${STAGE}_flagged.txt
@@ -32,17 +25,12 @@
 # sign-off, none in the scratch session; drt::check_drc on the spliced
 # database finds them), so each round's new wires are checked on the spliced
 # database, and the nets of every marker that touches one of them are routed
-# again, held wires released, in the next round (flow/reroute.sh). Nor does
-# it check that rule against obstructions (run 66), so any fixed shape hides
-# it; the held nets beside the changed nets' guides therefore stay regular
-# wiring, which the router checks and may move (run 68). Those that it
-# moves are copied back as well.
+# again, held wires released, in the next round (flow/reroute.sh).
 #
 # Run as: openroad -python -exit flow/reroute.py, with BUILD, STAGE and MODE
 # in the environment. Any net that cannot be converted or copied stops the
 # stage with an error.
 
-import bisect
 import os
 import sys
 
@@ -53,7 +41,6 @@ STAGE = os.environ["STAGE"]
 MODE = os.environ["MODE"]
 D = odb.dbWireDecoder
 WOP_RECT = 14          # raw wire opcode of a patch rectangle (opcode & 0x1f)
-NEAR_UM = 0.5           # reach of a near net from a changed net's guide, um
 
 
 def path(suffix):
@@ -71,18 +58,9 @@ def load(odb_path):
     return db, db.getChip().getBlock()
 
 
-def names_in(suffix):
-    with open(path(suffix)) as handle:
-        return {line.strip() for line in handle if line.strip()}
-
-
 def changed_names():
-    return names_in("_nets.txt")
-
-
-def write_names(suffix, names):
-    with open(path(suffix), "w") as handle:
-        handle.write("".join(name + "\n" for name in sorted(names)))
+    with open(path("_nets.txt")) as handle:
+        return {line.strip() for line in handle if line.strip()}
 
 
 def raw_rects(wire):
@@ -146,165 +124,10 @@ def decode(wire):
 # convert: held nets become special nets with their wires as fixed shapes
 # ------------------------------------------------------------------------------
 
-class BoxIndex:
-    """Rectangles binned on a square grid, for overlap queries."""
-
-    def __init__(self, boxes, bin_size):
-        self.bin = bin_size
-        self.bins = {}
-        for box in boxes:
-            for key in self.keys(box):
-                self.bins.setdefault(key, []).append(box)
-
-    def keys(self, box):
-        for bx in range(box[0] // self.bin, box[2] // self.bin + 1):
-            for by in range(box[1] // self.bin, box[3] // self.bin + 1):
-                yield bx, by
-
-    def overlaps(self, box):
-        for key in self.keys(box):
-            for other in self.bins.get(key, ()):
-                if other[0] <= box[2] and other[2] >= box[0] and other[1] <= box[3] and other[3] >= box[1]:
-                    return True
-        return False
-
-
-def near_index(block, changed):
-    """The changed nets' guides on every layer, NEAR_UM wider on each side,
-    or None where this round has no guides yet."""
-    if not os.path.exists(path("_guides.txt")):
-        return None
-    halo = int(NEAR_UM * block.getDbUnitsPerMicron())
-    boxes = []
-    guided = set()
-    with open(path("_guides.txt")) as handle:
-        for number, line in enumerate(handle, 1):
-            fields = line.split()
-            if len(fields) != 6 or fields[0] not in changed or block.getTech().findLayer(fields[1]) is None:
-                fail(f"{path('_guides.txt')} line {number} unparsed: {line.strip()}")
-            x1, y1, x2, y2 = (int(v) for v in fields[2:])
-            boxes.append((x1 - halo, y1 - halo, x2 + halo, y2 + halo))
-            guided.add(fields[0])
-    for name in changed:
-        net = block.findNet(name)
-        if name not in guided and net is not None and net.getITermCount() + net.getBTermCount() > 1:
-            fail(f"changed net {name} has no guide")
-    return BoxIndex(boxes, 4 * block.getDbUnitsPerMicron())
-
-
-def wire_shapes(wire):
-    """A wire's shapes as special-wiring arguments: segments and vias with
-    their extensions from the path iterator, then the patches, which the
-    path iterator leaves out, from the decoded wire."""
-    shapes = []
-    iterator = odb.dbWirePathItr()
-    iterator.begin(wire)
-    wire_path = odb.dbWirePath()
-    wire_shape = odb.dbWirePathShape()
-    while iterator.getNextPath(wire_path):
-        while iterator.getNextShape(wire_shape):
-            shape = wire_shape.shape
-            box = shape.getBox()
-            extent = (box.xMin(), box.yMin(), box.xMax(), box.yMax())
-            if shape.isVia():
-                via = shape.getTechVia() or shape.getVia()
-                point = wire_shape.point
-                shapes.append((extent, (via, point.x(), point.y())))
-            else:
-                shapes.append((extent, (shape.getTechLayer(), *extent)))
-    layer = None
-    x = y = None
-    for entry in decode(wire):
-        op = entry[0]
-        if op == D.PATH:
-            layer = entry[1]
-        elif op in (D.JUNCTION, D.SHORT, D.VWIRE):
-            layer = entry[2]
-        elif op in (D.POINT, D.POINT_EXT):
-            x, y = entry[2], entry[3]
-        elif op == D.RECT:
-            dx1, dy1, dx2, dy2 = entry[1]
-            extent = (x + dx1, y + dy1, x + dx2, y + dy2)
-            shapes.append((extent, (layer, *extent)))
-    return shapes
-
-
-def gcell_lines(block):
-    grid = block.getGCellGrid()
-    if grid is None:
-        fail("the edited database has no gcell grid")
-    return sorted(set(grid.getGridX())), sorted(set(grid.getGridY()))
-
-
-def separated(a, b, lines):
-    """Whether a gcell line lies between coordinates a and b (inclusive of
-    the line at the lower end, as the router's windows are)."""
-    if a == b:
-        return False
-    if a < b:
-        i = bisect.bisect_left(lines, a)
-        return i < len(lines) and lines[i] < b
-    i = bisect.bisect_right(lines, b)
-    return i < len(lines) and lines[i] <= a
-
-
-def boundary_contact(net, lines_x, lines_y, set_x, set_y):
-    """Whether the net's wire touches one of its standard-cell pins at a
-    vertex on a gcell line with every preferred access point of the pin
-    across a gcell line. The router stops on DRT-1231 where it rips up such
-    a wire in a later pass (eco-closure.rst, section 7), so such a net is
-    never left for the router to move."""
-    decoder = odb.dbWireDecoder()
-    decoder.begin(net.getWire())
-    points = []
-    op = decoder.next()
-    while op != D.END_DECODE:
-        if op in (D.POINT, D.POINT_EXT):
-            x, y = decoder.getPoint()[:2]
-            if x in set_x or y in set_y:
-                points.append((x, y))
-        op = decoder.next()
-    if not points:
-        return False
-    for iterm in net.getITerms():
-        inst = iterm.getInst()
-        master = inst.getMaster()
-        if master.getType() != "CORE":
-            continue
-        box = iterm.getBBox()
-        inside = [p for p in points if box.xMin() <= p[0] <= box.xMax() and box.yMin() <= p[1] <= box.yMax()]
-        if not inside:
-            continue
-        origin = inst.getBBox()
-        x0, y0, w, h = origin.xMin(), origin.yMin(), master.getWidth(), master.getHeight()
-        orient = inst.getOrient()
-        aps = []
-        for ap in iterm.getPrefAccessPoints():
-            ax, ay = ap.getPoint()[:2]
-            if orient == "R0":
-                aps.append((x0 + ax, y0 + ay))
-            elif orient == "MX":
-                aps.append((x0 + ax, y0 + h - ay))
-            elif orient == "MY":
-                aps.append((x0 + w - ax, y0 + ay))
-            elif orient == "R180":
-                aps.append((x0 + w - ax, y0 + h - ay))
-            else:
-                fail(f"orientation {orient} of {inst.getName()}")
-        for x, y in inside:
-            if all(separated(x, qx, lines_x) or separated(y, qy, lines_y) for qx, qy in aps):
-                return True
-    return False
-
-
 def convert():
     db, block = load(path("_edit.odb"))
     changed = changed_names()
-    index = near_index(block, changed)
     found = set()
-    near = set()
-    lines = None
-    pinned = 0
     held = 0
     shapes = 0
     for net in block.getNets():
@@ -322,20 +145,42 @@ def convert():
             if pins > 1:
                 fail(f"net {name} has {pins} pins and no wire, and is not listed as changed")
             continue
-        net_shapes = wire_shapes(wire)
-        if index is not None and any(index.overlaps(extent) for extent, _ in net_shapes):
-            if lines is None:
-                lines = gcell_lines(block)
-                lines = (*lines, set(lines[0]), set(lines[1]))
-            if boundary_contact(net, *lines):
-                pinned += 1
-            else:
-                near.add(name)
-                continue
         swire = odb.dbSWire_create(net, "ROUTED")
-        for _, arguments in net_shapes:
-            odb.dbSBox_create(swire, *arguments, "NONE")
-        shapes += len(net_shapes)
+        # Segments and vias, with their extensions, from the path iterator.
+        iterator = odb.dbWirePathItr()
+        iterator.begin(wire)
+        wire_path = odb.dbWirePath()
+        wire_shape = odb.dbWirePathShape()
+        while iterator.getNextPath(wire_path):
+            while iterator.getNextShape(wire_shape):
+                shape = wire_shape.shape
+                if shape.isVia():
+                    via = shape.getTechVia()
+                    point = wire_shape.point
+                    if via is not None:
+                        odb.dbSBox_create(swire, via, point.x(), point.y(), "NONE")
+                    else:
+                        odb.dbSBox_create(swire, shape.getVia(), point.x(), point.y(), "NONE")
+                else:
+                    box = shape.getBox()
+                    odb.dbSBox_create(swire, shape.getTechLayer(), box.xMin(), box.yMin(),
+                                      box.xMax(), box.yMax(), "NONE")
+                shapes += 1
+        # Patches, which the path iterator leaves out, from the decoded wire.
+        layer = None
+        x = y = None
+        for entry in decode(wire):
+            op = entry[0]
+            if op in (D.PATH,):
+                layer = entry[1]
+            elif op in (D.JUNCTION, D.SHORT, D.VWIRE):
+                layer = entry[2]
+            elif op == D.POINT or op == D.POINT_EXT:
+                x, y = entry[2], entry[3]
+            elif op == D.RECT:
+                dx1, dy1, dx2, dy2 = entry[1]
+                odb.dbSBox_create(swire, layer, x + dx1, y + dy1, x + dx2, y + dy2, "NONE")
+                shapes += 1
         odb.dbWire_destroy(wire)
         net.setSpecial()
         for iterm in net.getITerms():
@@ -344,122 +189,19 @@ def convert():
     missing = changed - found
     if missing:
         fail(f"{len(missing)} listed nets not in the database, first {sorted(missing)[0]}")
-    if index is not None:
-        write_names("_near.txt", near)
     odb.write_def(block, path("_held.def"))
-    print(f"reroute: {held} nets held as special ({shapes} shapes), "
-          f"{len(near)} near nets kept as regular wiring ({pinned} more held for a pin touched "
-          f"at a gcell line), {len(changed)} nets to route")
+    print(f"reroute: {held} nets held as special ({shapes} shapes), {len(changed)} nets to route")
 
 
 # ------------------------------------------------------------------------------
 # splice: the changed nets' new wires are copied into the edited database
 # ------------------------------------------------------------------------------
 
-def copy_wire(block, tech, name, source, target_net):
-    """Copy the routed wire source into target_net, which has no wire, and
-    stop unless the copy gives the same shapes."""
-    entries = decode(source)
-    wire = odb.dbWire_create(target_net)
-    encoder = odb.dbWireEncoder()
-    encoder.begin(wire)
-    junctions = {}
-
-    def layer_of(layer):
-        found = tech.findLayer(layer.getName())
-        if found is None:
-            fail(f"layer {layer.getName()} unknown")
-        return found
-
-    def rule_of(rule, layer):
-        ndr = rule.getNonDefaultRule()
-        target = block.findNonDefaultRule(ndr.getName()) or tech.findNonDefaultRule(ndr.getName())
-        if target is None:
-            fail(f"net {name}: non-default rule {ndr.getName()} unknown")
-        layer_rule = target.getLayerRule(layer)
-        if layer_rule is None:
-            fail(f"net {name}: rule {ndr.getName()} has no {layer.getName()} entry")
-        return layer_rule
-
-    index = 0
-    while index < len(entries):
-        entry = entries[index]
-        op = entry[0]
-        rule = None
-        if op in (D.PATH, D.JUNCTION, D.SHORT, D.VWIRE):
-            layer = layer_of(entry[1] if op == D.PATH else entry[2])
-            if index + 1 < len(entries) and entries[index + 1][0] == D.RULE:
-                rule = rule_of(entries[index + 1][1], layer)
-                index += 1
-            if op == D.PATH:
-                if rule is None:
-                    encoder.newPath(layer, entry[2])
-                else:
-                    encoder.newPath(layer, entry[2], rule)
-            else:
-                start = junctions[entry[1]]
-                if op == D.JUNCTION:
-                    if rule is None:
-                        encoder.newPath(start, entry[3])
-                    else:
-                        encoder.newPath(start, entry[3], rule)
-                elif op == D.SHORT:
-                    if rule is None:
-                        encoder.newPathShort(start, layer, entry[3])
-                    else:
-                        encoder.newPathShort(start, layer, entry[3], rule)
-                else:
-                    if rule is None:
-                        encoder.newPathVirtualWire(start, layer, entry[3])
-                    else:
-                        encoder.newPathVirtualWire(start, layer, entry[3], rule)
-        elif op == D.POINT:
-            junctions[entry[1]] = encoder.addPoint(entry[2], entry[3])
-        elif op == D.POINT_EXT:
-            junctions[entry[1]] = encoder.addPoint(entry[2], entry[3], entry[4])
-        elif op == D.TECH_VIA:
-            via = tech.findVia(entry[2].getName())
-            if via is None:
-                fail(f"net {name}: via {entry[2].getName()} unknown")
-            junctions[entry[1]] = encoder.addTechVia(via)
-        elif op == D.VIA:
-            via = block.findVia(entry[2].getName())
-            if via is None:
-                fail(f"net {name}: block via {entry[2].getName()} not in the edited database")
-            junctions[entry[1]] = encoder.addVia(via)
-        elif op == D.RECT:
-            encoder.addRect(*entry[1])
-        elif op == D.ITERM:
-            source_iterm = entry[1]
-            inst = block.findInst(source_iterm.getInst().getName())
-            iterm = inst.findITerm(source_iterm.getMTerm().getName()) if inst else None
-            if iterm is None:
-                fail(f"net {name}: pin {source_iterm.getName()} unknown")
-            encoder.addITerm(iterm)
-        elif op == D.BTERM:
-            bterm = block.findBTerm(entry[1].getName())
-            if bterm is None:
-                fail(f"net {name}: port {entry[1].getName()} unknown")
-            encoder.addBTerm(bterm)
-        else:
-            fail(f"net {name}: entry {op} out of place")
-        index += 1
-    encoder.end()
-    # The copy must give the same shapes as the source.
-    if shape_boxes(wire) != shape_boxes(source) or raw_rects(wire) != raw_rects(source):
-        fail(f"net {name}: copied wire differs from the routed one")
-
-
-def same_wire(a, b):
-    return shape_boxes(a) == shape_boxes(b) and sorted(raw_rects(a)) == sorted(raw_rects(b))
-
-
 def splice():
     db, block = load(path("_edit.odb"))
     tech = db.getTech()
     scratch_db, scratch = load(path("_scratch.odb"))
     changed = changed_names()
-    near = names_in("_near.txt") if os.path.exists(path("_near.txt")) else set()
     copied = 0
     for name in sorted(changed):
         source_net = scratch.findNet(name)
@@ -474,28 +216,98 @@ def splice():
             if pins > 1:
                 fail(f"changed net {name} with {pins} pins was not routed")
             continue
-        copy_wire(block, tech, name, source, target_net)
+        entries = decode(source)
+        wire = odb.dbWire_create(target_net)
+        encoder = odb.dbWireEncoder()
+        encoder.begin(wire)
+        junctions = {}
+
+        def layer_of(layer):
+            found = tech.findLayer(layer.getName())
+            if found is None:
+                fail(f"layer {layer.getName()} unknown")
+            return found
+
+        def rule_of(rule, layer):
+            ndr = rule.getNonDefaultRule()
+            target = block.findNonDefaultRule(ndr.getName()) or tech.findNonDefaultRule(ndr.getName())
+            if target is None:
+                fail(f"net {name}: non-default rule {ndr.getName()} unknown")
+            layer_rule = target.getLayerRule(layer)
+            if layer_rule is None:
+                fail(f"net {name}: rule {ndr.getName()} has no {layer.getName()} entry")
+            return layer_rule
+
+        index = 0
+        while index < len(entries):
+            entry = entries[index]
+            op = entry[0]
+            rule = None
+            if op in (D.PATH, D.JUNCTION, D.SHORT, D.VWIRE):
+                layer = layer_of(entry[1] if op == D.PATH else entry[2])
+                if index + 1 < len(entries) and entries[index + 1][0] == D.RULE:
+                    rule = rule_of(entries[index + 1][1], layer)
+                    index += 1
+                if op == D.PATH:
+                    if rule is None:
+                        encoder.newPath(layer, entry[2])
+                    else:
+                        encoder.newPath(layer, entry[2], rule)
+                else:
+                    start = junctions[entry[1]]
+                    if op == D.JUNCTION:
+                        if rule is None:
+                            encoder.newPath(start, entry[3])
+                        else:
+                            encoder.newPath(start, entry[3], rule)
+                    elif op == D.SHORT:
+                        if rule is None:
+                            encoder.newPathShort(start, layer, entry[3])
+                        else:
+                            encoder.newPathShort(start, layer, entry[3], rule)
+                    else:
+                        if rule is None:
+                            encoder.newPathVirtualWire(start, layer, entry[3])
+                        else:
+                            encoder.newPathVirtualWire(start, layer, entry[3], rule)
+            elif op == D.POINT:
+                junctions[entry[1]] = encoder.addPoint(entry[2], entry[3])
+            elif op == D.POINT_EXT:
+                junctions[entry[1]] = encoder.addPoint(entry[2], entry[3], entry[4])
+            elif op == D.TECH_VIA:
+                via = tech.findVia(entry[2].getName())
+                if via is None:
+                    fail(f"net {name}: via {entry[2].getName()} unknown")
+                junctions[entry[1]] = encoder.addTechVia(via)
+            elif op == D.VIA:
+                via = block.findVia(entry[2].getName())
+                if via is None:
+                    fail(f"net {name}: block via {entry[2].getName()} not in the edited database")
+                junctions[entry[1]] = encoder.addVia(via)
+            elif op == D.RECT:
+                encoder.addRect(*entry[1])
+            elif op == D.ITERM:
+                source_iterm = entry[1]
+                inst = block.findInst(source_iterm.getInst().getName())
+                iterm = inst.findITerm(source_iterm.getMTerm().getName()) if inst else None
+                if iterm is None:
+                    fail(f"net {name}: pin {source_iterm.getName()} unknown")
+                encoder.addITerm(iterm)
+            elif op == D.BTERM:
+                bterm = block.findBTerm(entry[1].getName())
+                if bterm is None:
+                    fail(f"net {name}: port {entry[1].getName()} unknown")
+                encoder.addBTerm(bterm)
+            else:
+                fail(f"net {name}: entry {op} out of place")
+            index += 1
+        encoder.end()
+        # The copy must give the same shapes as the source.
+        if shape_boxes(wire) != shape_boxes(source) or raw_rects(wire) != raw_rects(source):
+            fail(f"net {name}: copied wire differs from the routed one")
         copied += 1
-    # A near net keeps its own wire unless the router moved it.
-    moved = set()
-    for name in sorted(near):
-        source_net = scratch.findNet(name)
-        target_net = block.findNet(name)
-        if source_net is None or target_net is None:
-            fail(f"near net {name} missing from the {'scratch' if source_net is None else 'edited'} database")
-        source = source_net.getWire()
-        target = target_net.getWire()
-        if source is None or target is None:
-            fail(f"near net {name} has no wire in the {'scratch' if source is None else 'edited'} database")
-        if same_wire(source, target):
-            continue
-        odb.dbWire_destroy(target)
-        copy_wire(block, tech, name, source, target_net)
-        moved.add(name)
-    write_names("_moved.txt", moved)
     odb.write_db(db, path("_routed.odb"))
-    print(f"reroute: {copied} routed nets copied into the edited database, "
-          f"{len(moved)} of {len(near)} near nets moved by the router and copied")
+    print(f"reroute: {copied} routed nets copied into the edited database")
 
 
 def shape_boxes(wire):
@@ -524,8 +336,7 @@ def tiles():
     halo = microns
     die = block.getDieArea()
     reach = []
-    moved = names_in("_moved.txt") if os.path.exists(path("_moved.txt")) else set()
-    for name in sorted(changed_names() | moved):
+    for name in sorted(changed_names()):
         net = block.findNet(name)
         if net is None:
             fail(f"listed net {name} not in the routed database")

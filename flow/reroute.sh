@@ -5,14 +5,10 @@
 # Usage: flow/reroute.sh STAGE, with BUILD and THREADS in the environment,
 # after the stage's edit wrote ${STAGE}_edit.odb and ${STAGE}_nets.txt.
 #
-# Each round converts the held nets to fixed special wiring and finds the
-# listed nets' global-route guides in a scratch session (flow/reroute.py
-# convert, flow/reroute_guides.tcl); converts again with the held nets beside
-# those guides left as regular wiring (near nets) and routes the listed nets
-# in a second scratch session (flow/reroute.tcl); copies their wires back,
-# with those of the near nets that the router moved (splice); and checks the
-# spliced database on the tiles that the new wires reach (tiles,
-# flow/reroute_drc.tcl). Nets of any
+# Each round converts the held nets to fixed special wiring and routes the
+# listed nets in a scratch session (flow/reroute.py convert, flow/reroute.tcl),
+# copies their wires back (splice), and checks the spliced database on the
+# tiles that the new wires reach (tiles, flow/reroute_drc.tcl). Nets of any
 # marker that names a net of the round lose their wires and are routed in the
 # next round (again). The stage fails if markers remain after four rounds.
 # flow/eco_close.tcl then fills, saves and extracts ${STAGE}.odb.
@@ -32,9 +28,6 @@ else
   for round in $(seq 1 $rounds); do
     echo "reroute: round $round, $(wc -l < "$BUILD/${stage}_nets.txt") nets"
     cp "$BUILD/${stage}_nets.txt" "$BUILD/${stage}_nets_round$round.txt"
-    rm -f "$BUILD/${stage}_guides.txt" "$BUILD/${stage}_near.txt" "$BUILD/${stage}_moved.txt"
-    MODE=convert "${python_run[@]}"
-    "${openroad_run[@]}" flow/reroute_guides.tcl
     MODE=convert "${python_run[@]}"
     "${openroad_run[@]}" flow/reroute.tcl
     MODE=splice "${python_run[@]}"

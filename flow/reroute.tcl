@@ -2,11 +2,8 @@
 # reroute.tcl             Scratch session: route an ECO's changed nets alone
 # ==============================================================================
 # Reads ${STAGE}_held.def (flow/reroute.py convert), in which every routed net
-# that the ECO did not change is a special net with fixed wires, except the
-# near nets beside the changed nets' guides, which keep their wires as
-# regular wiring, and routes: global route, then detailed route. Since nets
-# with wires are present, the router's first passes route only the nets
-# without wires, and the later ones may move near nets to repair markers. The routed
+# that the ECO did not change is a special net with fixed wires, and routes
+# the remaining signal nets: global route, then detailed route. The routed
 # scratch database goes to ${STAGE}_scratch.odb for flow/reroute.py splice.
 # The design is read from DEF because a scratch session read from the
 # database can crash (signoff help, 'closing', ECOs).

@@ -4,8 +4,7 @@
 # Reads ${STAGE}_routed.odb, runs the router's own checker (drt::check_drc)
 # on each tile of ${STAGE}_tiles.txt, and writes to ${STAGE}_flagged.txt the
 # signal nets of every marker that names a net of this round
-# (${STAGE}_nets.txt, and the near nets that the router moved,
-# ${STAGE}_moved.txt) and a net that was held. The router checked everything
+# (${STAGE}_nets.txt) and a net that was held. The router checked everything
 # else in its scratch session, where the round's nets and every pin and
 # obstruction are as here: its blind spot is corner spacing against the held
 # nets' special wiring (runs.csv run 59). A marker on one net alone, which
@@ -22,11 +21,8 @@ set build $::env(BUILD)
 read_db [file join $build ${stage}_routed.odb]
 
 set listed [dict create]
-foreach file [list ${stage}_nets.txt ${stage}_moved.txt] {
-  if {![file exists [file join $build $file]]} continue
-  foreach name [split [string trim [exec cat [file join $build $file]]] "\n"] {
-    if {$name ne ""} { dict set listed $name 1 }
-  }
+foreach name [split [string trim [exec cat [file join $build ${stage}_nets.txt]]] "\n"] {
+  dict set listed $name 1
 }
 set tiles [split [string trim [exec cat [file join $build ${stage}_tiles.txt]]] "\n"]
 

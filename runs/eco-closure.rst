@@ -480,7 +480,49 @@ held-wire reroute with rounds. No build has run that combination to the
 end: run 65 started it in the same build folder and was still in its
 ECO stage at the commit that records it.
 
-11. What stays open
+11. Near nets kept as regular wiring (runs 68 to 71)
+---------------------------------------------------
+
+Since the router checks corner spacing only against regular wiring, commit
+a88ba32 kept the held nets beside the changed nets as regular wiring in the
+scratch session: each round first global-routed the changed nets with every
+other net special (``flow/reroute_guides.tcl``), and a second conversion
+left as regular wiring every held net with a shape within 0.5 um of one of
+those guides on any layer, except nets whose wire touches a pin at a gcell
+line away from its access points (section 7; the Python rule found the same
+157 nets in run 50's routed database as the Tcl one). The router's first
+passes then route only the nets without wires and see the near nets' wires
+as they see any routed net; the near nets that it moves were copied back
+too. The ECO went back to the scratch reroute in that commit.
+
+The near set is large, because a guide covers whole gcells of dense logic:
+
+======  ================  ==========  ======================================
+Run     Nets to route     Near nets   Outcome
+======  ================  ==========  ======================================
+68      252 (1.0 um)      22,771      stopped at 10% of pass 0 (4 threads),
+                                      15 GB and rising
+69      66 (0.5 um)       15,265      pin access 14 min at 4 threads; pass
+                                      0 at 10% after 5 min; stopped for
+                                      memory
+71      252 (0.5 um)      18,961      pin access 6 min 50 s; pass 0 at 80%
+                                      after 31 min 41 s with 2,373
+                                      violations, 22.5 GB; stopped for
+                                      memory
+======  ================  ==========  ======================================
+
+An offline count on run 69's database gave 8,249 near nets even at 0.05 um
+on the guide's own layer. Run 71 was the whole ECO stage in a copy of run
+50's build folder at lower priority beside run 67: its pass 0 ran about as
+slowly as the whole-database pass 0 (1,891 violations in about 50 minutes
+in run 67) and left more violations, so the near nets cost what the
+whole-database reroute costs, and the memory of a second full router
+beside another run stopped it. The near-net reroute was taken out again,
+and the flow keeps the whole-database ECO with the held-wire hold stage.
+The router's time goes with the regular wiring in its windows, not with
+the nets that it routes; runs/route-runtime.rst, section 6, follows that.
+
+12. What stays open
 -------------------
 
 * No database rerouted with the held wires has passed sign-off: run 59's

@@ -1,11 +1,14 @@
 # ==============================================================================
-# near-reroute-trial.py   Input of the near-net reroute trial (runs.csv run 68)
+# near-reroute-trial.py   Input of the near-net reroute trials (runs.csv runs 68, 69)
 # ==============================================================================
 # Writes a stand-in for the ECO's edited database: the spliced database of
 # run 62's last round (the ECO's edits, every net routed, no fillers) with
-# the wires of the ECO's first-round nets taken off, and the list of those
-# nets, as flow/reroute.py reads them (STAGE=N). The trial then ran
-# flow/reroute.sh N with BUILD set to the trial's folder.
+# the wires of one round's nets taken off (run 62's round 1 for run 68, its
+# round 2 for run 69), and the list of those nets, as flow/reroute.py reads
+# them (STAGE=N). Each trial then ran flow/reroute.sh N with BUILD set to the
+# trial's folder, with the near-net reroute of commit a88ba32 as it stood
+# before that commit's last edits: the reach read from NEAR_UM in the
+# environment (1.0 um in run 68, 0.5 um in run 69) and no gcell-line rule.
 #
 # Run as: openroad -python -exit runs/near-reroute-trial.py SOURCE_ODB NETS OUT_DIR
 

@@ -63,5 +63,11 @@ run,id,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,note
 62,release-eco-rounds,7b7d268,6_eco,,,,,,,"make signoff THREADS=14 SIGNOFF_CORES=14 in run 50's build folder with rounds that keep only markers between a round's net and a held net: ECO 95 cells; round 1 252 nets (detailed route 1,247 s, check of 12 tiles 381 s, 44 corner-spacing markers, the same 44 that sign-off reported on run 59), round 2 66 nets (1,007 s, 358 s, 22), round 3 30 nets (929 s, 431 s, 32), round 4 35 nets (851 s, 382 s, 54); the stage failed after round 4 as written, so no database; the ECO went back to its whole-database reroute (eco-closure.rst, section 10)"
 63,hold-round-trial,09ec9c5,6_eco_hold,,,,,0,,"flow/reroute.py tiles, flow/reroute_drc.tcl and one more round of flow/reroute.sh on a copy of run 59's hold-stage database (spliced, before its close), eight threads beside runs 59 and 61: the check of 4 tiles (160 s) found 205 markers, 4 of them corner-spacing markers between the stage's nets and held nets, the four that sign-off had reported; round 2 routed their 8 nets (detailed route 113 s, 0 violations) and its check of 3 tiles (188 s) found no marker on them; run before run 61"
 64,whole-db-repair-trial,7b7d268,6_eco,,,,,,,"detailed_route on round 3's spliced ECO database of run 62, where no wire is special, eight threads at lower priority beside run 62: pin access 8 min 45 s, then pass 0 visited the whole die (10% after 4 min 37 s, 20% after about 15 min, 0 violations so far); stopped there to free the machine for run 65, so no result"
-65,release-eco-whole-again,b8eb260,6_eco,,,,,,,"make signoff THREADS=14 SIGNOFF_CORES=14 in run 50's build folder with the committed flow: the ECO's whole-database reroute as in run 54, then the held-wire hold stage with rounds, finish and sign-off; expected to need about 3 h 30 min; it was still in its ECO stage at this commit and has no result here"
+65,release-eco-whole-again,b8eb260,6_eco,,,,,,,"make signoff THREADS=14 SIGNOFF_CORES=14 in run 50's build folder with the committed flow: the ECO's whole-database reroute as in run 54, then the held-wire hold stage with rounds, finish and sign-off; the machine stopped it about 25 minutes into the ECO's detailed route (pass 0 at 60%, 1,151 violations), so it has no result; run 67 repeated it"
 66,obstruction-probe,7826d5e,6_eco_hold,,,,,,,"runs/obstruction-probe.tcl, one thread, on run 59's hold-stage scratch database: drt::check_drc in the 4 x 3 um box around the _04440_ and net6377 corner-spacing marker reported nothing, as before; after six routing obstructions were created with net6377's M2 and M3 special shapes in that box, it still reported nothing, while the spliced database, where net6377 is regular wiring, shows the marker (eco-closure.rst, section 11)"
+67,release-eco-whole-3,e9b471a,7_final,7.6,,4.5,0,0,7393.0,"make signoff THREADS=14 SIGNOFF_CORES=14 in run 50's build folder, as run 65 (stages through the route unchanged): the ECO made run 54's changes (95 cells; 252 changed nets and 151 gcell-line nets) and its whole-database reroute repeated run 54's passes (1,891, 1,158 and 1,149 violations after passes 0 to 2, 0 at the end) in 10,260 s, longer than run 54's 7,664 s since runs 68 to 72 shared the machine; hold stage 1,468 s (round 1: 21 nets, detailed route 336 s, markers on its nets in the check; round 2: 2 nets, none left); sign-off: hold met at every corner in both modes (+4.5 ps), setup +7.6 ps, routing, drc, lvs, ir and the other 27 checks passed, and the verdict was SIGNOFF FAIL only because the pending hold row had become stale; own checks: scan flush, four-state, SLVT 3.5%, clk_reg 201.0/24.0 ps and the four power targets pass (idle 4.6%, half rate 52.9%, static 9.6% of 22.744 mW, gated flops 99.5%, estimates), clk_pix 372.4 ps insertion and 121.0 ps skew miss as in run 54; every bad-input run failed as it must"
+68,near-reroute-trial,a88ba32,6_eco,,,,,,,"flow/reroute.sh with near nets (runs/near-reroute-trial.py: run 62's round-4 spliced ECO database with the wires of round 1's 252 nets taken off; held nets within 1.0 um of those nets' global-route guides on any layer kept as regular wiring), four threads beside run 67: 2,834 guides, 22,771 near nets and 29,646 held; stopped at 10% of the detailed route's pass 0 (5 min 39 s) by hand, since its memory (15 GB and rising) threatened run 67's 26 GB route"
+69,near-reroute-trial-2,a88ba32,6_eco,,,,,,,"as run 68 with round 2's 66 nets and a reach of 0.5 um: 1,080 guides, 15,265 near nets; pin access 14 min 8 s at four threads (55 CPU-minutes), pass 0 at 10% after 4 min 57 s with 7.9 GB; stopped by a memory watchdog when less than 5 GB were left beside run 67; an offline count on the same database gave 8,249 near nets even at 0.05 um on the guide's own layer, because guides cover whole gcells of dense logic"
+70,grt-layer-trial,e9b471a,5_1_grt,0.1,0.0,25.0,0,,7386.9,"flow/grt.tcl of e9b471a with two lines added after its layer adjustment (set_global_routing_layer_adjustment M2 0.6, and M3 0.45; M4 to M7 keep 0.25), on run 50's 4_cts.odb, two threads: no overflow; demand on M2 90,272 (run 50: 141,483), M3 157,730 (183,649), M4 135,269 (92,486), M5 68,751 (45,961); wirelength 371,968 um (368,921); setup repair from -38.0 ps to +0.1 ps, total 0 (run 50: -26.2 and -110.9 ps after repair), 728 hold buffers (731)"
+71,near-eco-flow,a88ba32,6_eco,,,,,,,"make signoff THREADS=14 SIGNOFF_CORES=14 at lower priority in a copy of run 50's build folder (stages through the route unchanged) with the near-net ECO reroute: same 95 cells and 252 nets as run 67; round 1 kept 18,961 near nets as regular wiring (80 more held for a gcell-line contact); pin access 6 min 50 s; pass 0 reached 80% after 31 min 41 s with 2,373 violations at 22.5 GB, about as slow as the whole-database pass 0 and with more violations; stopped at about 85% by the memory watchdog when run 67's sign-off started; no result"
+72,grt-layer-route,e9b471a,5_route,,,,,,,"flow/route.tcl on run 70's global route, fourteen threads at lower priority beside run 67's sign-off, to judge the layer adjustments by the detailed route's first passes (run 50: 12,535 violations after pass 0, 7,360 of them on M2)"
