@@ -863,7 +863,7 @@ creates, so it takes them as wires of no length. On the release build this hid 1
 registers' capture clock behind three new clock buffers, and hold missed by 12.5 ps at FF after the
 reroute (runs.csv runs 54 and 55). So a second stage, ``flow/eco_hold.tcl``, times the ECO's rerouted
 database on its own extracted parasitics and repairs hold with the same 5 ps margin (7 hold buffers on run
-54's ECO database, runs.csv run 56, and 10 on run 59's); with nothing to repair it keeps the database. Its changed nets are routed
+54's ECO database, runs.csv runs 56 and 67, and 10 on run 59's); with nothing to repair it keeps the database. Its changed nets are routed
 alone (``flow/reroute.sh``): every other routed signal net is held as special wiring with its exact shapes,
 in a scratch session read from DEF, so the router cannot rip up an untouched net, and the new wires are
 copied back into the edited database, each checked shape by shape. The router does not check
@@ -872,7 +872,11 @@ own checker on the spliced database, on the tiles of the die that they reach; th
 between a new and a held wire lose their wires and are routed in the next round, up to four rounds, and the
 stage fails if a marker remains. On the ECO's 252 nets these rounds did not converge (44, 22, 32 and 54
 markers in rounds 1 to 4 of run 62), so the ECO keeps its reroute of the whole database; on the hold stage's
-30 nets of run 59 a second round of 8 nets left no marker (run 63; runs/eco-closure.rst, section 10). In both repairs the scan inputs carry their shift-mode budgets and ``scan_en`` is left
+30 nets of run 59 a second round of 8 nets left no marker (run 63; runs/eco-closure.rst, section 10), and on
+the 21 nets of run 67 a second round of 2 nets, after which the whole sign-off run met hold at every corner
+in both modes (+4.5 ps) with clean routing and drc. Keeping the held nets beside the changed ones as
+regular wiring instead, so that the router would see them, cost as much as the reroute of the whole
+database (runs 68 to 71, runs/eco-closure.rst, section 11). In both repairs the scan inputs carry their shift-mode budgets and ``scan_en`` is left
 free, so the shift paths from ``scan_in`` and along the chains are repaired in the same session as the
 functional paths.
 

@@ -522,28 +522,51 @@ and the flow keeps the whole-database ECO with the held-wire hold stage.
 The router's time goes with the regular wiring in its windows, not with
 the nets that it routes; runs/route-runtime.rst, section 6, follows that.
 
-12. What stays open
+12. The committed flow to the end (runs 67 and 73)
+--------------------------------------------------
+
+Run 67 (``make signoff THREADS=14 SIGNOFF_CORES=14`` at commit e9b471a in
+run 50's build folder, stages through the route unchanged) ran the ECO's
+whole-database reroute and then the hold stage:
+
+=========================  ==================================================
+Step                       Run 67
+=========================  ==================================================
+ECO: changes               as in run 54 (95 cells; 252 changed nets and 151
+                           gcell-line nets rerouted)
+ECO: violations by pass    1,891 / 1,158 / 1,149 / ... / 0, as in run 54
+ECO: stage                 10,260 s (7,664 s in run 54; runs 68 to 72
+                           shared the machine)
+Hold stage: repair         -10.1 ps before, 7 hold buffers, 13 cells
+                           changed, 21 nets
+Hold stage: round 1        detailed route 336 s, 0 violations; the check of
+                           3 tiles flagged 2 nets
+Hold stage: round 2        2 nets, 48 s; no marker left on them
+Hold stage: stage          1,468 s; setup +7.6 ps, hold +6.3 ps (flow timer)
+=========================  ==================================================
+
+The whole sign-off run met hold at every corner in both modes (+4.5 ps at
+FF in both modes, +21.6 ps at SS), setup (+7.6 ps), routing, drc, lvs, IR
+and every other check; its verdict was SIGNOFF FAIL only because the
+pending hold row had nothing left to cover. The row was removed, and the
+record run on the same database (run 73, commit 693fc95) gave
+SIGNOFF PASS. The project's own checks passed on it except the
+pixel tree's insertion and skew, which stay at 372.4 and 121.0 ps.
+
+13. What stays open
 -------------------
 
-* No database rerouted with the held wires has passed sign-off: run 59's
-  failed routing and drc on the router's blind spot, and run 62's ECO
-  rounds did not converge. The committed flow (whole-database ECO reroute,
-  held-wire hold stage with rounds) has not been run; a clean build of it
-  takes about 3 h 15 min to the route, 2 h for the ECO and about 1 h 30
-  min for the hold stage, finish and sign-off.
-* The blind spot itself: the router does not check corner spacing
-  against special wiring. Nor against obstructions: in run 66, six routing
-  obstructions copied from ``net6377``'s special shapes into run 59's
-  hold-stage scratch database left ``drt::check_drc`` in the same box
-  without the ``_04440_`` marker, which the spliced database shows. So any
-  fixed shape hides the rule, and held nets near the changed ones would
-  have to stay regular wiring in the scratch session (and be copied back
-  if the router moves them). That, or repairing the spliced database with
-  single router steps limited to the markers' windows, is not yet tried.
 * A clean build from an empty folder has not been run to the end at
-  these commits (run 60 was stopped in its route's pass 1).
+  these commits (run 60 was stopped in its route's pass 1); runs 67 and
+  73 reused run 50's stages through the route. It takes about 7 hours.
+* The ECO's reroute still covers the whole die. The held-wire reroute
+  cannot see corner spacing against fixed wiring (runs 59 and 66), its
+  rounds did not converge on the ECO's nets (run 62), and near nets kept
+  as regular wiring cost as much as the whole-database reroute (section
+  11). Repairing the spliced database with single router steps limited to
+  the markers' windows is not yet tried.
 * The pixel tree: insertion 372.4 ps and skew 121.0 ps by
-  scripts/physical.tcl on run 54's database (357.2 and 116.1 ps before
-  the ECO), 391.6 and 140.4 ps on run 59's; the far-sink buffers that met
-  the clock-pin slew add a stage at the latest sinks. The skew stays a
-  miss after four attempts.
+  scripts/physical.tcl on runs 54's and 67's databases (357.2 and 116.1 ps
+  before the ECO), 391.6 and 140.4 ps on run 59's; the far-sink buffers
+  that met the clock-pin slew add a stage at the latest sinks. The skew
+  stays a miss after four attempts.

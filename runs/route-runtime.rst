@@ -80,3 +80,46 @@ their full tables, were lost when the machine that ran them was stopped;
 the figures above are what was carried over from them and cannot be
 rebuilt from this repository. The fix was not tried on its own before the
 full pass.
+
+6. Where the passes spend their time (run 50) and a layer adjustment (runs 70, 72)
+--------------------------------------------------------------------------------
+
+The router's log of run 50 (fourteen threads, alone on the machine) gives
+each pass's time and the markers that it leaves:
+
+=====  ==========  ==========  ===========================================
+Pass   Time        CPU time    Violations left
+=====  ==========  ==========  ===========================================
+0      33 min      6.6 h       12,535: 7,360 on M2 (3,090 end-of-line
+                               keep-out, 2,221 rechecks, 1,210 shorts),
+                               3,314 on M3
+1      52 min      9.9 h       1,326
+2      41 min      5.4 h       948
+3      24 min      2.9 h       24
+4 to 6 9 min       1.2 h       0
+=====  ==========  ==========  ===========================================
+
+Passes 1 to 3, which repair what pass 0 left, take 2 h of the 2 h 41 min,
+and 59% of pass 0's markers lie on M2, the layer of every pin's access. The
+ECO's reroutes point the same way: with only the changed nets routed and
+every other net fixed, the router still spent about as long on each pass of
+the whole die (runs 54, 67 and 71, eco-closure.rst, sections 8 and 11), so
+its time goes with the wiring in its windows and the markers to repair, not
+with the number of nets that it routes.
+
+The global route allowed every layer from M2 to M7 the same 0.25
+adjustment, and put 141,483 of its demand on M2. Run 70 gave M2 an
+adjustment of 0.6 and M3 0.45 (M4 to M7 kept 0.25) on run 50's clock-tree
+database: no overflow, M2 demand 90,272 and M3 157,730 (from 183,649),
+with M4 and M5 taking the rest (135,269 and 68,751 from 92,486 and 45,961)
+for 0.8% more wirelength, and setup met after the global route's repair
+(+0.1 ps, against -26.2 ps in run 50). Run 72 routed that database, at
+fourteen threads beside the sign-off run of run 73 and the views of run
+74, so its times are not comparable. Pass 0 left fewer violations at each
+progress report than run 50's: 1,906 against 2,567 at 30%, 3,749 against
+4,890 at 60% and 4,972 against 6,581 at 80%, about a quarter fewer. A
+memory watchdog stopped it at about 85% of pass 0, when the sign-off run's
+and the views' sessions beside it left less than 3 GB, so it has no full
+count, no later pass and no routed database. The adjustment is not yet in
+the flow: only a whole route, on a machine left to it, can show what it
+saves in passes 1 to 3.

@@ -70,4 +70,6 @@ run,id,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,note
 69,near-reroute-trial-2,a88ba32,6_eco,,,,,,,"as run 68 with round 2's 66 nets and a reach of 0.5 um: 1,080 guides, 15,265 near nets; pin access 14 min 8 s at four threads (55 CPU-minutes), pass 0 at 10% after 4 min 57 s with 7.9 GB; stopped by a memory watchdog when less than 5 GB were left beside run 67; an offline count on the same database gave 8,249 near nets even at 0.05 um on the guide's own layer, because guides cover whole gcells of dense logic"
 70,grt-layer-trial,e9b471a,5_1_grt,0.1,0.0,25.0,0,,7386.9,"flow/grt.tcl of e9b471a with two lines added after its layer adjustment (set_global_routing_layer_adjustment M2 0.6, and M3 0.45; M4 to M7 keep 0.25), on run 50's 4_cts.odb, two threads: no overflow; demand on M2 90,272 (run 50: 141,483), M3 157,730 (183,649), M4 135,269 (92,486), M5 68,751 (45,961); wirelength 371,968 um (368,921); setup repair from -38.0 ps to +0.1 ps, total 0 (run 50: -26.2 and -110.9 ps after repair), 728 hold buffers (731)"
 71,near-eco-flow,a88ba32,6_eco,,,,,,,"make signoff THREADS=14 SIGNOFF_CORES=14 at lower priority in a copy of run 50's build folder (stages through the route unchanged) with the near-net ECO reroute: same 95 cells and 252 nets as run 67; round 1 kept 18,961 near nets as regular wiring (80 more held for a gcell-line contact); pin access 6 min 50 s; pass 0 reached 80% after 31 min 41 s with 2,373 violations at 22.5 GB, about as slow as the whole-database pass 0 and with more violations; stopped at about 85% by the memory watchdog when run 67's sign-off started; no result"
-72,grt-layer-route,e9b471a,5_route,,,,,,,"flow/route.tcl on run 70's global route, fourteen threads at lower priority beside run 67's sign-off, to judge the layer adjustments by the detailed route's first passes (run 50: 12,535 violations after pass 0, 7,360 of them on M2)"
+72,grt-layer-route,e9b471a,5_route,,,,,,,"flow/route.tcl on run 70's global route, fourteen threads at lower priority beside runs 73 and 74: pin access 9 min 22 s; pass 0 left 1,906 violations at 30%, 3,749 at 60% and 4,972 at 80% (run 50: 2,567, 4,890 and 6,581), about a quarter fewer; stopped by the memory watchdog at about 85% of pass 0 (less than 3 GB left beside the sign-off and views sessions), so no full count and no routed database (route-runtime.rst, section 6)"
+73,release-record,693fc95,7_final,7.6,,4.5,0,0,7393.0,"signoff run --record -j 14 on run 67's final database with the stale hold row removed from signoff/pending: SIGNOFF PASS, 27 checks passed (lock, frozen, antenna, rebuilt, levels, faults and record not applicable; no locked limits beside the build folder), setup +7.6 ps, hold +4.5 ps, IR 1.14% and 0.97%, drc 0 on 94 of 468 windows; its last check ended 1,760 s in, beside runs 72 and 74; runs/signoff.csv renewed"
+74,release-views,693fc95,7_final,,,,,,,"make views picture THREADS=14 in run 67's build folder: VIEWS PASS (GDS, LEF, Liberty at WC, TC and BC, netlists of both modes, SPEF, SDC of both modes and the model read back in fresh sessions); Liberty against flat timing at most 2.7 ps (WC), 2.0 ps (TC), 1.6 ps (BC), each at m_white_tdata[2]; layout picture of the final database (runs/layout_final.png)"
