@@ -153,7 +153,8 @@ shift and opens every clock gate through its test enable, and both clocks then r
 functional use ``scan_en`` must be tied to 0. The resets are synchronous, so no reset bypass is needed.
 The six macros are not in the chains, and test generation must treat their outputs as unknown.
 
-The chains are stitched by placement, and their lengths in the final netlist (release build, run 40) are given in the table.
+The chains are stitched by placement, and their lengths in the final netlist are given in the table (runs.csv
+runs 40 and 67, whose scan flushes gave the same lengths).
 
 =====  ===========  ===============  ======
 Chain  Clock        Scan-in          Flops
@@ -232,7 +233,10 @@ Known Misses
 ============
 
 The misses of this hand-off are listed in the README's table of targets and in ``signoff/pending``, each
-with its figure, its cause and the run that measured it.
+with its figure, its cause and the run that measured it. On the final database of runs.csv run 67, which
+the whole sign-off run passed (run 73), they are the project's own targets for the ``clk_pix`` tree:
+372.4 ps of insertion delay against 350 ps and 121.0 ps of skew against 80 ps. The Liberty views carry
+that insertion delay, so the SoC's tree balances to it.
 
 
 ==================
