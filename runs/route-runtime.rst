@@ -120,6 +120,22 @@ progress report than run 50's: 1,906 against 2,567 at 30%, 3,749 against
 4,890 at 60% and 4,972 against 6,581 at 80%, about a quarter fewer. A
 memory watchdog stopped it at about 85% of pass 0, when the sign-off run's
 and the views' sessions beside it left less than 3 GB, so it has no full
-count, no later pass and no routed database. The adjustment is not yet in
-the flow: only a whole route, on a machine left to it, can show what it
-saves in passes 1 to 3.
+count, no later pass and no routed database. Run 75 routed it again, beside
+a CI run for its first 20 minutes and alone after; its progress reports
+repeated run 72's, and pass 0 ended with 10,073 violations against run
+50's 12,535:
+
+============  ============  ============
+Layer         Run 50        Run 75
+============  ============  ============
+M2            7,360         5,504
+M3            3,314         2,548
+M4            1,279         1,347
+All           12,535        10,073
+============  ============  ============
+
+Pass 0 took 39 min 42 s and 7.0 CPU-hours (run 50: 33 min, 6.6 CPU-hours),
+so the first pass costs no less; what the adjustment saves must come from
+passes 1 to 3, which were still running at the commit that records pass 0.
+The adjustment is not yet in the flow: only a whole route can show what it
+saves.

@@ -130,8 +130,8 @@ Open:
 - Detailed routing takes 2 h 41 min at fourteen threads (run 50); passes 1 to 3, which repair the 12,535
   violations that pass 0 leaves (59% of them on M2), take 2 h of it (runs/route-runtime.rst, section 6). A
   global-route adjustment of 0.6 on M2 and 0.45 on M3 met setup at global route with no overflow (run 70) and
-  left about a quarter fewer violations in pass 0 up to 80% (run 72, stopped there); it is not in the flow until
-  a whole route shows what it saves.
+  left 10,073 violations after pass 0 against 12,535 (run 75, with 5,504 on M2 against 7,360), in a first pass
+  no faster; it is not in the flow until a whole route shows what it saves in passes 1 to 3.
 - Finding 7 (a placement that follows the data flow) was not tried: global route uses 10.75% of the routing
   resources with no overflow (run 40), so it cannot judge the change, and only a detailed route of about 3 h can.
 - Release 1.0 (a clean `make signoff` start to end with a `--release` run) is not made.
