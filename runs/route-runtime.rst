@@ -135,7 +135,9 @@ All           12,535        10,073
 ============  ============  ============
 
 Pass 0 took 39 min 42 s and 7.0 CPU-hours (run 50: 33 min, 6.6 CPU-hours),
-so the first pass costs no less; what the adjustment saves must come from
-passes 1 to 3, which were still running at the commit that records pass 0.
-The adjustment is not yet in the flow: only a whole route can show what it
+so the first pass costs no less. Pass 1, alone on the machine, took 46 min
+17 s and 8.5 CPU-hours to 1,042 violations (run 50: 52 min 31 s, 9.9
+CPU-hours, 1,326). Pass 2 and the later ones were still running at the
+commit that records pass 1, so the whole route's time is not known. The
+adjustment is not yet in the flow: only a whole route can show what it
 saves.

@@ -73,4 +73,4 @@ run,id,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,note
 72,grt-layer-route,e9b471a,5_route,,,,,,,"flow/route.tcl on run 70's global route, fourteen threads at lower priority beside runs 73 and 74: pin access 9 min 22 s; pass 0 left 1,906 violations at 30%, 3,749 at 60% and 4,972 at 80% (run 50: 2,567, 4,890 and 6,581), about a quarter fewer; stopped by the memory watchdog at about 85% of pass 0 (less than 3 GB left beside the sign-off and views sessions), so no full count and no routed database (route-runtime.rst, section 6)"
 73,release-record,693fc95,7_final,7.6,,4.5,0,0,7393.0,"signoff run --record -j 14 on run 67's final database with the stale hold row removed from signoff/pending: SIGNOFF PASS, 27 checks passed (lock, frozen, antenna, rebuilt, levels, faults and record not applicable; no locked limits beside the build folder), setup +7.6 ps, hold +4.5 ps, IR 1.14% and 0.97%, drc 0 on 94 of 468 windows; its last check ended 1,760 s in, beside runs 72 and 74; runs/signoff.csv renewed"
 74,release-views,693fc95,7_final,,,,,,,"make views picture THREADS=14 in run 67's build folder: VIEWS PASS (GDS, LEF, Liberty at WC, TC and BC, netlists of both modes, SPEF, SDC of both modes and the model read back in fresh sessions); Liberty against flat timing at most 2.7 ps (WC), 2.0 ps (TC), 1.6 ps (BC), each at m_white_tdata[2]; layout picture of the final database (runs/layout_final.png)"
-75,grt-layer-route-2,e9b471a,5_route,,,,,,,"run 72 again (flow/route.tcl on run 70's global route, fourteen threads at lower priority), beside CI for its first 20 minutes and alone after: pin access 5 min 10 s; pass 0 in 39 min 42 s (7.0 CPU-hours; run 50: 33 min, 6.6 CPU-hours) to 10,073 violations (run 50: 12,535): 5,504 on M2 (7,360), 2,548 on M3 (3,314), 1,347 on M4 (1,279); progress reports the same as run 72's; later passes running at this commit"
+75,grt-layer-route-2,e9b471a,5_route,,,,,,,"run 72 again (flow/route.tcl on run 70's global route, fourteen threads at lower priority), beside CI for its first 20 minutes and alone after: pin access 5 min 10 s; pass 0 in 39 min 42 s (7.0 CPU-hours; run 50: 33 min, 6.6 CPU-hours) to 10,073 violations (run 50: 12,535): 5,504 on M2 (7,360), 2,548 on M3 (3,314), 1,347 on M4 (1,279); progress reports the same as run 72's; pass 1 alone on the machine in 46 min 17 s (8.5 CPU-hours; run 50: 52 min 31 s, 9.9 CPU-hours) to 1,042 violations (1,326); pass 2 and later running at this commit, and stopped with the session, so no routed database"

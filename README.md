@@ -131,7 +131,8 @@ Open:
   violations that pass 0 leaves (59% of them on M2), take 2 h of it (runs/route-runtime.rst, section 6). A
   global-route adjustment of 0.6 on M2 and 0.45 on M3 met setup at global route with no overflow (run 70) and
   left 10,073 violations after pass 0 against 12,535 (run 75, with 5,504 on M2 against 7,360), in a first pass
-  no faster; it is not in the flow until a whole route shows what it saves in passes 1 to 3.
+  no faster, and pass 1 took 46 min against 52 min to 1,042 violations against 1,326; it is not in the flow
+  until a whole route shows what it saves.
 - Finding 7 (a placement that follows the data flow) was not tried: global route uses 10.75% of the routing
   resources with no overflow (run 40), so it cannot judge the change, and only a detailed route of about 3 h can.
 - Release 1.0 (a clean `make signoff` start to end with a `--release` run) is not made.
