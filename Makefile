@@ -111,30 +111,24 @@ cts: place
 	$(call stage,4_cts,$(STAMPS)/3_place $(COMMON) flow/cts.tcl $(FUNC_SDC),$(BUILD)/4_cts.odb,$(OPENROAD) flow/cts.tcl)
 
 grt: cts
-	$(call stage,5_1_grt,$(STAMPS)/4_cts $(COMMON) flow/grt.tcl $(FUNC_SDC),$(BUILD)/5_1_grt.odb,$(OPENROAD) flow/grt.tcl)
+	$(call stage,5_1_grt,$(STAMPS)/4_cts $(COMMON) flow/grt.tcl flow/eco_procs.tcl $(FUNC_SDC),$(BUILD)/5_1_grt.odb,$(OPENROAD) flow/grt.tcl)
 
 route: grt
 	$(call stage,5_route,$(STAMPS)/5_1_grt $(COMMON) flow/route.tcl $(FUNC_SDC),$(BUILD)/5_route.odb,$(OPENROAD) flow/route.tcl)
 
 # $(call reroute,STAGE): the nets that STAGE's edit listed are routed with
 # every other wire held and checked, in rounds (flow/reroute.sh), and
-# flow/eco_close.tcl fills, saves and extracts STAGE's database. The hold
-# stage uses it; the ECO reroutes the whole database, because on the ECO's
-# 252 nets the rounds did not converge (runs.csv run 62).
+# flow/eco_close.tcl fills, saves and extracts STAGE's database. The ECO and
+# the hold stage use it. The ECO's clock changes are made ahead of the
+# detailed route (flow/grt.tcl), since on the 252 nets that they touched on
+# the routed database the rounds did not converge (runs.csv run 62).
 REROUTE_FILES := flow/reroute.sh flow/reroute.py flow/reroute.tcl flow/reroute_drc.tcl flow/eco_close.tcl
 reroute = flow/reroute.sh $(1)
 
-# A detailed route that stops on DRT-1231 lists the cells it names
-# (6_eco_access.txt, flow/eco.tcl), and the stage runs again in a fresh
-# session, up to three attempts, while each stop lists something new.
+# Slew, setup and hold repaired on the routed database's extracted
+# parasitics, and what that changes rerouted.
 eco: route
-	$(call stage,6_eco,$(STAMPS)/5_route $(COMMON) flow/eco.tcl $(FUNC_SDC),$(BUILD)/6_eco.odb,( \
-	  for attempt in 1 2 3; do \
-	    listed=$$(cat $(BUILD)/6_eco_access.txt 2>/dev/null | sha256sum); \
-	    $(OPENROAD) flow/eco.tcl && exit 0; \
-	    [ $$attempt -lt 3 ] && [ "$$(cat $(BUILD)/6_eco_access.txt 2>/dev/null | sha256sum)" != "$$listed" ] || exit 1; \
-	    echo "6_eco: attempt $$attempt stopped on DRT-1231; again with the listed cells"; \
-	  done; exit 1 ))
+	$(call stage,6_eco,$(STAMPS)/5_route $(COMMON) flow/eco.tcl flow/eco_procs.tcl $(REROUTE_FILES) $(FUNC_SDC),$(BUILD)/6_eco.odb,$(OPENROAD) flow/eco.tcl && $(call reroute,6_eco))
 
 # Each Liberty corner and each mode's SDC is written in a session of its own.
 VIEW_CORNERS := WC TC BC

@@ -105,3 +105,6 @@ set plan(macro_legal_reach) 80         ;# um, more than half a macro's height
 
 set plan(signal_layers)    {M2 M7}    ;# M1 holds only the cells' own pins
 set plan(clock_layers)     {M4 M7}
+# Global-route capacity offered on M2 and M3; M4 to M7 keep 0.25 (flow/grt.tcl).
+set plan(grt_adjust_m2)    0.6
+set plan(grt_adjust_m3)    0.45
