@@ -827,9 +827,10 @@ runs/cts-closure.rst.
 Hold repair
 -----------
 
-Hold is repaired twice. After the tree it is repaired on placement parasitics with a 25 ps margin, which
-covers the change to routed wires. After detailed routing the ECO stage works on the extracted parasitics
-at both corners, in this order:
+Hold is repaired after the tree on placement parasitics with a 25 ps margin, and again after the global
+route, on its parasitics with the same margin, which covers the change to routed wires. The global-route
+stage first takes the clock steps that need no routed wires (commit 1e8575f; until then the ECO took them
+on the routed database and rerouted the whole die, runs/eco-closure.rst, section 14):
 
 1. Each group of clock sinks that lies more than 40 um from its leaf buffer gets a buffer of its own,
    because such groups slewed up to 220 ps at TT.
@@ -837,46 +838,44 @@ at both corners, in this order:
    none of whose sinks arrives after the mean, gets a buffer ahead of its leaf buffer, up to three, until
    its earliest sink is within 25 ps. The raw input registers hang on a short branch behind their stage
    gate and arrived 52.4 ps early against the 46.3 ps port window (5% of the period).
-3. ``repair_design`` mends slew and capacitance limits.
-4. Setup is repaired by sizing only, since rebuffering needs global routes that a routed database lacks.
-5. A clock gate whose enable still misses setup by 5 ps of margin gets a buffer ahead of its clock pin
+3. ``repair_design`` mends slew and capacitance limits, and ``repair_timing`` setup.
+4. A clock gate whose enable still misses setup by 5 ps of margin gets a buffer ahead of its clock pin
    (useful skew), up to three, but only while the paths from its registers keep 40 ps of setup slack and
-   its enable and registers 10 ps of hold slack; the hold repair mends what the buffer takes from hold. The stage gate of the white line buffer's gather address,
-   whose enable comes from ``span_first`` late in the cycle, was the one such gate (-1.4 ps).
-6. Hold is repaired with a 5 ps margin.
+   its enable and registers 10 ps of hold slack; the hold repair mends what the buffer takes from hold. On
+   the routed database the stage gate of the white line buffer's gather address, whose enable comes from
+   ``span_first`` late in the cycle, was the one such gate (-1.4 ps); on global-route parasitics nine
+   gates took a buffer (runs.csv run 76).
+5. Hold is repaired with the 25 ps margin.
 
-Only new and resized cells move in the legalization. The nets on changed cells lose their wires and are
-routed again. If the router stops on a pin without an access point (DRT-1231) at a cell that the ECO did
-not touch, the stage lists the cells that it names and runs again in a fresh session, in which their nets
-lose their wires from the start, at most three attempts in all; a second route in the same session reuses
-the first one's pin access and stopped on the same pin. The four cells at which the release build's ECO
-stopped (``u_prev_fifo`` entry 26 bit 6, ``u_white_line1`` word 49, ``histogram`` bit 356 and ``u_spatial``
-operand 16 bit 7) are listed in ``flow/eco.tcl`` from the start, so a route that repeats that database does
-not spend an attempt on them. Each of those pins is touched by its own net's wire at a vertex on a gcell
-line, with the pin's preferred access point across the line, and a later pass whose worker ends at that
-line finds the wire on the pin and no access point in its box. So the nets of every pin of that kind in
-the routed database also lose their wires from the start (151 nets in the release build, runs.csv run 54,
-whose reroute ran without a stop).
+The global route offers M2 0.6 and M3 0.45 of their capacity, and M4 to M7 0.25, which moved a third of
+M2's demand to M4 and M5 with no overflow and left a fifth fewer violations after the detailed router's
+first two passes (runs/route-runtime.rst, section 6).
 
-The ECO's timer has the routed database's parasitics, which hold nothing for the nets that the ECO
-creates, so it takes them as wires of no length. On the release build this hid 17.8 ps of the raw input
-registers' capture clock behind three new clock buffers, and hold missed by 12.5 ps at FF after the
-reroute (runs.csv runs 54 and 55). So a second stage, ``flow/eco_hold.tcl``, times the ECO's rerouted
-database on its own extracted parasitics and repairs hold with the same 5 ps margin (7 hold buffers on run
-54's ECO database, runs.csv runs 56 and 67, and 10 on run 59's); with nothing to repair it keeps the database. Its changed nets are routed
-alone (``flow/reroute.sh``): every other routed signal net is held as special wiring with its exact shapes,
-in a scratch session read from DEF, so the router cannot rip up an untouched net, and the new wires are
-copied back into the edited database, each checked shape by shape. The router does not check
-corner-to-corner spacing against special wiring, so each round's new wires are then checked by the router's
-own checker on the spliced database, on the tiles of the die that they reach; the nets of every marker
-between a new and a held wire lose their wires and are routed in the next round, up to four rounds, and the
-stage fails if a marker remains. On the ECO's 252 nets these rounds did not converge (44, 22, 32 and 54
-markers in rounds 1 to 4 of run 62), so the ECO keeps its reroute of the whole database; on the hold stage's
-30 nets of run 59 a second round of 8 nets left no marker (run 63; runs/eco-closure.rst, section 10), and on
-the 21 nets of run 67 a second round of 2 nets, after which the whole sign-off run met hold at every corner
-in both modes (+4.5 ps) with clean routing and drc. Keeping the held nets beside the changed ones as
-regular wiring instead, so that the router would see them, cost as much as the reroute of the whole
-database (runs 68 to 71, runs/eco-closure.rst, section 11). In both repairs the scan inputs carry their shift-mode budgets and ``scan_en`` is left
+After detailed routing the ECO stage (``flow/eco.tcl``) times the routed database on its extracted
+parasitics at both corners and takes the same steps again, where they find what the global route's
+estimate did not show, then sizes for setup (rebuffering needs global routes that a routed database
+lacks) and repairs hold with a 5 ps margin. The ECO's timer has the routed database's parasitics, which
+hold nothing for the nets that the ECO creates, so it takes them as wires of no length; on the release
+build this hid 17.8 ps of the raw input registers' capture clock behind three new clock buffers, and hold
+missed by 12.5 ps at FF after the reroute (runs.csv runs 54 and 55). So a second stage,
+``flow/eco_hold.tcl``, times the ECO's rerouted database on its own extracted parasitics and repairs hold
+with the same 5 ps margin; with nothing to repair it keeps the database.
+
+In both stages only new and resized cells move in the legalization, and the nets on changed cells are
+routed alone (``flow/reroute.sh``): every other routed signal net is held as special wiring with its exact
+shapes, in a scratch session read from DEF, so the router cannot rip up an untouched net, and the new wires
+are copied back into the edited database, each checked shape by shape. The router does not check
+corner-to-corner spacing against special wiring, so each round's new wires are then checked by the
+router's own checker on the spliced database, on the tiles of the die that they reach; the nets of every
+marker between a new and a held wire lose their wires and are routed in the next round, up to four
+rounds, and the stage fails if a marker remains. On the 252 nets of the ECO's clock changes on the routed
+database these rounds did not converge (44, 22, 32 and 54 markers in rounds 1 to 4 of run 62), which is
+why those changes now come before the detailed route; on the hold stage's 30 nets of run 59 a second round
+of 8 nets left no marker (run 63; runs/eco-closure.rst, section 10), and on the 21 nets of run 67 a second
+round of 2 nets, after which the whole sign-off run met hold at every corner in both modes (+4.5 ps) with
+clean routing and drc. Keeping the held nets beside the changed ones as regular wiring instead, so that
+the router would see them, cost as much as a reroute of the whole database (runs 68 to 71,
+runs/eco-closure.rst, section 11). In both repairs the scan inputs carry their shift-mode budgets and ``scan_en`` is left
 free, so the shift paths from ``scan_in`` and along the chains are repaired in the same session as the
 functional paths.
 

@@ -553,8 +553,8 @@ record run on the same database (run 73, commit 693fc95) gave
 SIGNOFF PASS. The project's own checks passed on it except the
 pixel tree's insertion and skew, which stay at 372.4 and 121.0 ps.
 
-13. What stays open
--------------------
+13. What stayed open after run 73
+---------------------------------
 
 * A clean build from an empty folder has not been run to the end at
   these commits (run 60 was stopped in its route's pass 1); runs 67 and
@@ -570,3 +570,52 @@ pixel tree's insertion and skew, which stay at 372.4 and 121.0 ps.
   before the ECO), 391.6 and 140.4 ps on run 59's; the far-sink buffers
   that met the clock-pin slew add a stage at the latest sinks. The skew
   stays a miss after four attempts.
+
+14. The ECO's clock steps ahead of the detailed route (runs 76 to 78)
+--------------------------------------------------------------------
+
+The ECO's whole-database reroute cost 2 h 8 min to 2 h 51 min (runs 54 and
+67), and the held-wire rounds did not converge on its 252 nets (run 62),
+of which its 23 clock buffers and their leaf nets were most. Its clock steps
+do not need a routed database: the far-sink split is geometric (sinks
+against their driver), and the early port registers and late-enabled gates
+are found by the timer. Commit 1e8575f therefore takes them in the
+global-route stage (``flow/grt.tcl``), after the global route and before the
+setup and hold repair, with the same parameters; the routed database's ECO
+(``flow/eco.tcl``) repeats the same steps, sizes for setup and repairs
+hold on the extracted parasitics, and routes what it changed with every
+other wire held, in the rounds that the hold stage uses. The global route
+now offers M2 0.6 and M3 0.45 of their capacity (runs 70 and 75,
+route-runtime.rst, section 6).
+
+Run 76 ran the new global-route stage on run 50's clock-tree database:
+
+===============================  ==========  ==========
+Figure (stage's timer, SS)       Run 50      Run 76
+===============================  ==========  ==========
+Overflow                         0           0
+Far-sink buffers                 (ECO: 20)   20, the same nets
+Buffers ahead of port leaves     (ECO: 2)    0
+Buffers ahead of gate clocks     (ECO: 1)    9
+Hold buffers                     731         1,320
+Setup after repair (ps)          -26.2       +0.1
+Hold after repair (ps)           +25.0       +25.0
+Cells                            .           51,671
+===============================  ==========  ==========
+
+On global-route parasitics no port register arrived 30 ps before the
+clock's mean, so the two buffers that the ECO put ahead of the raw input
+registers' leaves are left to the ECO on the routed database. Nine gates
+took a buffer ahead of their clock pin, against one on the routed
+database: the global route's estimate is slower than extraction (run 50:
+-26.2 ps there, -12.0 ps routed). Three gates kept +1.5 to +4.8 ps, their
+registers' own slack. The extra clock buffers and the tree's new stages
+cost 589 more hold buffers. Two first attempts stopped on a floating-point
+exception in the detailed placer (pointOffMacro, inside insert_buffer ahead
+of a single load), because the placer's grid did not exist yet in the
+session; a detailed placement of the legal placement first builds it.
+
+Run 78 ran the new ECO's edit on run 50's routed database, which has none
+of these changes: it made the same 95 changes as runs 48, 54 and 67 and
+wrote the 252 nets for the held-wire reroute, which was not run. It shows
+only that the stage's edit runs.

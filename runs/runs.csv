@@ -74,3 +74,5 @@ run,id,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,note
 73,release-record,693fc95,7_final,7.6,,4.5,0,0,7393.0,"signoff run --record -j 14 on run 67's final database with the stale hold row removed from signoff/pending: SIGNOFF PASS, 27 checks passed (lock, frozen, antenna, rebuilt, levels, faults and record not applicable; no locked limits beside the build folder), setup +7.6 ps, hold +4.5 ps, IR 1.14% and 0.97%, drc 0 on 94 of 468 windows; its last check ended 1,760 s in, beside runs 72 and 74; runs/signoff.csv renewed"
 74,release-views,693fc95,7_final,,,,,,,"make views picture THREADS=14 in run 67's build folder: VIEWS PASS (GDS, LEF, Liberty at WC, TC and BC, netlists of both modes, SPEF, SDC of both modes and the model read back in fresh sessions); Liberty against flat timing at most 2.7 ps (WC), 2.0 ps (TC), 1.6 ps (BC), each at m_white_tdata[2]; layout picture of the final database (runs/layout_final.png)"
 75,grt-layer-route-2,e9b471a,5_route,,,,,,,"run 72 again (flow/route.tcl on run 70's global route, fourteen threads at lower priority), beside CI for its first 20 minutes and alone after: pin access 5 min 10 s; pass 0 in 39 min 42 s (7.0 CPU-hours; run 50: 33 min, 6.6 CPU-hours) to 10,073 violations (run 50: 12,535): 5,504 on M2 (7,360), 2,548 on M3 (3,314), 1,347 on M4 (1,279); progress reports the same as run 72's; pass 1 alone on the machine in 46 min 17 s (8.5 CPU-hours; run 50: 52 min 31 s, 9.9 CPU-hours) to 1,042 violations (1,326); pass 2 and later running at this commit, and stopped with the session, so no routed database"
+76,grt-eco-steps-trial,1e8575f,5_1_grt,0.1,0.0,25.0,0,,7434.2,"flow/grt.tcl of 1e8575f on run 50's 4_cts.odb, fourteen threads, output outside the build folder: global route with M2 0.6 and M3 0.45 (no overflow, as run 70), setup -38.0 ps and hold -49.9 ps before repair; the ECO's clock steps ahead of the detailed route added the same 20 far-sink buffers as runs 48 and 54, no buffer ahead of early port registers (on global-route parasitics none arrived 30 ps before the mean) and, after the setup repair, buffers ahead of 9 late-enabled gates (3 gates left with +1.5 to +4.8 ps, their registers' own slack); 1,320 hold buffers (run 50: 731) to setup +0.1 ps and hold +25.0 ps (the margin); 51,671 cells; two earlier attempts stopped on a floating-point exception in the detailed placer's pointOffMacro inside insert_buffer, mended by a detailed placement first"
+78,eco-edit-trial,1e8575f,6_eco,-12.0,,4.8,,,,"flow/eco.tcl of 1e8575f (edits only, no reroute) on run 50's routed database with its SPEF, one thread, output outside the build folder: the same changes as runs 48, 54 and 67 (20 far-sink buffers, 2 buffers ahead of the raw input registers' leaves, 1 ahead of _55249_, 3 hold buffers; 95 cells, 252 nets listed for the held-wire reroute); a check that the new stage's edit runs and writes its database and list, not a result for the flow, since run 50's route has none of the clock steps that flow/grt.tcl now takes"
