@@ -20,15 +20,22 @@ proc write_reroute {stage nets} {
   write_db [file join $::env(BUILD) ${stage}_edit.odb]
 }
 
-# The router's output must give a count of violations after each pass, and
-# the last must be zero; returns the number of passes. A missing count is
-# an error, as is a violation left (scripts/reroute_check.tcl feeds it both).
-proc routed_clean {text} {
+# The count of violations after the router's last pass; a missing count is
+# an error.
+proc routed_violations {text} {
   set counts [regexp -all -inline {Number of violations = (\d+)} $text]
   if {[llength $counts] == 0} {
     error "reroute: no count of violations in the router's output"
   }
-  set violations [lindex $counts end]
+  return [lindex $counts end]
+}
+
+# The router's output must give a count of violations after each pass, and
+# the last must be zero; returns the number of passes. A missing count is
+# an error, as is a violation left (scripts/reroute_check.tcl feeds it both).
+proc routed_clean {text} {
+  set violations [routed_violations $text]
+  set counts [regexp -all -inline {Number of violations = (\d+)} $text]
   if {$violations > 0} {
     error "reroute: $violations violations left after the detailed route"
   }

@@ -28,11 +28,18 @@ else
   for round in $(seq 1 $rounds); do
     echo "reroute: round $round, $(wc -l < "$BUILD/${stage}_nets.txt") nets"
     cp "$BUILD/${stage}_nets.txt" "$BUILD/${stage}_nets_round$round.txt"
+    rm -f "$BUILD/${stage}_router_flagged.txt"
     MODE=convert "${python_run[@]}"
     "${openroad_run[@]}" flow/reroute.tcl
     MODE=splice "${python_run[@]}"
     MODE=tiles "${python_run[@]}"
     "${openroad_run[@]}" flow/reroute_drc.tcl
+    # Nets that the scratch router left violations on join the flagged ones.
+    if [ -s "$BUILD/${stage}_router_flagged.txt" ]; then
+      sort -u "$BUILD/${stage}_flagged.txt" "$BUILD/${stage}_router_flagged.txt" > "$BUILD/${stage}_flagged_all.txt"
+      mv "$BUILD/${stage}_flagged_all.txt" "$BUILD/${stage}_flagged.txt"
+      echo "reroute: $(wc -l < "$BUILD/${stage}_router_flagged.txt") nets named by the router's violations flagged too"
+    fi
     if [ ! -s "$BUILD/${stage}_flagged.txt" ]; then
       echo "reroute: round $round left no marker on its nets"
       break

@@ -25,7 +25,28 @@ set start [clock seconds]
 set drc_report [file join $::env(BUILD) reports $::env(STAGE)_reroute_drc.rpt]
 tee -variable routed [list detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1]
 puts "reroute: detailed route took [expr {[clock seconds] - $start}] s"
-set passes [routed_clean $routed]
-puts "reroute: 0 violations after $passes passes"
+# A violation that the router leaves here lies between a net of the round
+# and a held net that it cannot move (runs.csv run 77: round 2 of the ECO
+# left 4 markers between net2582, freed after round 1, and the held
+# net3172). The nets that the router's report names are listed for the next
+# round, which frees the held ones too (flow/reroute.sh); the stage still
+# fails if the last round leaves a violation or a marker.
+set left [routed_violations $routed]
+set out [open [file join $::env(BUILD) $::env(STAGE)_router_flagged.txt] w]
+if {$left > 0} {
+  set text [exec cat $drc_report]
+  set named [dict create]
+  foreach {all srcs} [regexp -all -inline {srcs: ([^\n]*)} $text] {
+    foreach src [split [string trim $srcs]] {
+      if {[string match "net:*" $src]} { dict set named [string range $src 4 end] 1 }
+    }
+  }
+  if {[dict size $named] == 0} { error "reroute: $left violations left and no net named in $drc_report" }
+  foreach name [lsort [dict keys $named]] { puts $out $name }
+  puts "reroute: $left violations left after the detailed route, on [dict size $named] nets listed for the next round"
+} else {
+  puts "reroute: 0 violations after [expr {[llength [regexp -all -inline {Number of violations = \d+} $routed]]}] passes"
+}
+close $out
 unset routed
 write_db [file join $::env(BUILD) $::env(STAGE)_scratch.odb]
