@@ -619,3 +619,24 @@ Run 78 ran the new ECO's edit on run 50's routed database, which has none
 of these changes: it made the same 95 changes as runs 48, 54 and 67 and
 wrote the 252 nets for the held-wire reroute, which was not run. It shows
 only that the stage's edit runs.
+
+Run 77 (``make signoff THREADS=14 SIGNOFF_CORES=14`` in a fresh clone of
+1e8575f with an empty build folder) repeated run 50's stages to the tree and
+run 76's global route. The detailed route stage took 7,796 s (run 50:
+10,060 s); the router left 9,861, 1,010, 446, 10 and 0 violations after
+passes 0 to 4 (2 h 3 min 36 s; peak 25.9 GB), and the routed database read
+setup +17.5 ps and hold -3.0 ps (run 50: -12.0 and +4.8 ps). The ECO on it
+still found 9 far-sink groups (the buffers placed at global route moved in
+legalization), 2 early raw-input leaves (-31.9 and -31.5 ps to -14.3 and
+-13.3 ps from the mean), no late gate, 1 slew and 1 hold repair: 27 cells
+and 39 nets against run 67's 95 cells and 403 nets. The held-wire round 1
+routed them clean in 481 s; its check flagged 21 nets (20 corner-spacing
+markers between new and held wires). Round 2 left 4 violations between
+net2582, freed after round 1, and net3172, still held, which the router
+cannot move, and the stage stopped on them as written, so run 77 has no
+ECO database. Commit c8276a5 flags the nets that the router's report names
+for the next round instead, so that the held one is freed too; it has not
+run. Since ``flow/eco_procs.tcl`` is an input of the global-route stage,
+that commit also invalidates run 77's global route and route (run 79 was
+stopped when the global route began again).
+

@@ -75,4 +75,6 @@ run,id,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,note
 74,release-views,693fc95,7_final,,,,,,,"make views picture THREADS=14 in run 67's build folder: VIEWS PASS (GDS, LEF, Liberty at WC, TC and BC, netlists of both modes, SPEF, SDC of both modes and the model read back in fresh sessions); Liberty against flat timing at most 2.7 ps (WC), 2.0 ps (TC), 1.6 ps (BC), each at m_white_tdata[2]; layout picture of the final database (runs/layout_final.png)"
 75,grt-layer-route-2,e9b471a,5_route,,,,,,,"run 72 again (flow/route.tcl on run 70's global route, fourteen threads at lower priority), beside CI for its first 20 minutes and alone after: pin access 5 min 10 s; pass 0 in 39 min 42 s (7.0 CPU-hours; run 50: 33 min, 6.6 CPU-hours) to 10,073 violations (run 50: 12,535): 5,504 on M2 (7,360), 2,548 on M3 (3,314), 1,347 on M4 (1,279); progress reports the same as run 72's; pass 1 alone on the machine in 46 min 17 s (8.5 CPU-hours; run 50: 52 min 31 s, 9.9 CPU-hours) to 1,042 violations (1,326); pass 2 and later running at this commit, and stopped with the session, so no routed database"
 76,grt-eco-steps-trial,1e8575f,5_1_grt,0.1,0.0,25.0,0,,7434.2,"flow/grt.tcl of 1e8575f on run 50's 4_cts.odb, fourteen threads, output outside the build folder: global route with M2 0.6 and M3 0.45 (no overflow, as run 70), setup -38.0 ps and hold -49.9 ps before repair; the ECO's clock steps ahead of the detailed route added the same 20 far-sink buffers as runs 48 and 54, no buffer ahead of early port registers (on global-route parasitics none arrived 30 ps before the mean) and, after the setup repair, buffers ahead of 9 late-enabled gates (3 gates left with +1.5 to +4.8 ps, their registers' own slack); 1,320 hold buffers (run 50: 731) to setup +0.1 ps and hold +25.0 ps (the margin); 51,671 cells; two earlier attempts stopped on a floating-point exception in the detailed placer's pointOffMacro inside insert_buffer, mended by a detailed placement first"
+77,release-build-fourth,1e8575f,6_eco,17.5,0.0,-3.0,0,,23675.6,"make signoff THREADS=14 SIGNOFF_CORES=14 in a fresh clone of 1e8575f with an empty build folder: synthesis to clock tree as run 50 (same figures), global route 629 s as run 76 (setup +0.1 ps, hold +25.0 ps), detailed route stage 7,796 s (run 50: 10,060 s), router 2 h 3 min 36 s with 9,861, 1,010, 446, 10 and 0 violations after passes 0 to 4 (pass 0 32 min, pass 1 54 min, pass 2 23 min, pass 3 12 min), peak 25.9 GB; routed setup +17.5 ps and hold -3.0 ps (run 50: -12.0 and +4.8); the ECO on the routed database added 9 far-sink buffers, 2 buffers ahead of the raw input registers' leaves (-31.9 and -31.5 ps to -14.3 and -13.3 ps from the mean), no gate buffer, 1 slew repair and 1 hold buffer (27 cells, 39 nets); held-wire round 1 routed clean in 481 s and its check flagged 21 nets (20 corner-spacing markers); round 2 left 4 violations between net2582 and the held net3172 after 1,329 s, and the stage stopped on them as written, so no ECO database and no sign-off (commit c8276a5 flags such nets for the next round instead)"
 78,eco-edit-trial,1e8575f,6_eco,-12.0,,4.8,,,,"flow/eco.tcl of 1e8575f (edits only, no reroute) on run 50's routed database with its SPEF, one thread, output outside the build folder: the same changes as runs 48, 54 and 67 (20 far-sink buffers, 2 buffers ahead of the raw input registers' leaves, 1 ahead of _55249_, 3 hold buffers; 95 cells, 252 nets listed for the held-wire reroute); a check that the new stage's edit runs and writes its database and list, not a result for the flow, since run 50's route has none of the clock steps that flow/grt.tcl now takes"
+79,release-build-fourth-resume,c8276a5,5_1_grt,,,,,,,"make signoff THREADS=14 SIGNOFF_CORES=14 in run 77's build folder after pulling c8276a5, to rerun the ECO with the new rounds; the global-route stage ran again, since flow/eco_procs.tcl, which c8276a5 changed, is among its inputs, and it was stopped by hand after 3 minutes; no result"

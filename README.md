@@ -30,12 +30,17 @@ record run on the same database (run 73, `signoff run --record`, commit 693fc95)
 applicable: no locked limits beside that build folder, which `signoff lock` and CI compare instead, and a record
 run writes its figures rather than comparing them).
 
-What keeps this from the closure's end (runs/eco-closure.rst, sections 12 and 13):
+What keeps this from the closure's end (runs/eco-closure.rst, sections 12 to 14):
 
 - The database is not from a clean `make signoff` in an empty build folder: runs 67 and 73 reused run 50's
-  stages through the route. Such a build takes about 3 h 10 min to the routed database, 2 h 10 min to 2 h 50
-  min for the ECO, and about 1 h 30 min for the hold stage, the finish stage, the sign-off run and the checks,
-  about 7 h in all, and has not been run to the end.
+  stages through the route. Commit 1e8575f moved the ECO's clock steps into the global-route stage and gave
+  M2 and M3 global-route adjustments of 0.6 and 0.45, and the ECO now reroutes only its changed nets with
+  every other wire held. Run 77, a clean build of that commit, routed in 7,796 s (run 50: 10,060 s; 9,861
+  violations after pass 0, 0 after pass 4) to setup +17.5 ps and hold -3.0 ps, and its ECO changed 27 cells
+  and 39 nets (run 67: 95 cells, 403 nets); its second held-wire round stopped on 4 violations between a
+  freed net and a held one, so it has no ECO database and no sign-off. Commit c8276a5 frees such held nets in
+  the next round; it has not run, and it changes an input of the global-route stage, so the next build
+  repeats the route.
 - The project's own clock-tree targets for `clk_pix` are missed: 372.4 ps insertion against 350 ps and
   121.0 ps skew against 80 ps (scripts/physical.tcl on run 67's database). Both stand in signoff/pending
   after four attempts; sign-off's own clock checks (clock-pin slew, port-register skew) pass.
@@ -116,23 +121,18 @@ Closed:
   as it must (run 67).
 
 Open:
-- A clean `make signoff` from an empty build folder has not been run to the end at these commits; run 67's
-  database reused run 50's stages through the route. At about 7 h (3 h 10 min to the route, 2 h 10 min to
-  2 h 50 min for the ECO, about 1 h 30 min after it) it does not fit a working session with room to spare.
-- The incremental reroute that the closure asked for is met only in the hold stage. The ECO reroutes the whole
-  database (its first three passes visit the whole die); routing only its changed nets with every other wire
-  held was fast but left corner-spacing markers that the router does not check against fixed wiring, rounds did
-  not converge on its 252 nets (run 62), and keeping the nets beside them as regular wiring cost as much as the
-  whole-database reroute (runs 68 to 71, runs/eco-closure.rst, section 11).
+- A clean `make signoff` from an empty build folder has not been run to the end. Run 77 (commit 1e8575f)
+  reached the ECO in 3 h 20 min and stopped in its second held-wire round (4 violations between a freed and
+  a held net); the fix (commit c8276a5) has not run. The figures in the table are still run 67's and 73's.
+- The incremental reroute: since commit 1e8575f both the ECO and the hold stage reroute only their changed
+  nets with every other wire held, in checked rounds; the ECO's rounds have not yet run to the end (run 77).
+  The new handling of a violation that the scratch router leaves has no bad-input test yet.
 - Clock tree: the clk_pix tree at 372.4 ps insertion and 121.0 ps skew (runs 54 and 67; 357.2 and 116.1 ps
   before the ECO, whose far-sink buffers add a stage at the latest sinks); 391.6 and 140.4 ps on run 59's
   database, for a cause not found. The skew stays a miss after four attempts, in signoff/pending.
-- Detailed routing takes 2 h 41 min at fourteen threads (run 50); passes 1 to 3, which repair the 12,535
-  violations that pass 0 leaves (59% of them on M2), take 2 h of it (runs/route-runtime.rst, section 6). A
-  global-route adjustment of 0.6 on M2 and 0.45 on M3 met setup at global route with no overflow (run 70) and
-  left 10,073 violations after pass 0 against 12,535 (run 75, with 5,504 on M2 against 7,360), in a first pass
-  no faster, and pass 1 took 46 min against 52 min to 1,042 violations against 1,326; it is not in the flow
-  until a whole route shows what it saves.
+- Detailed routing took 2 h 41 min at fourteen threads in run 50; with the M2/M3 global-route adjustment
+  now in the flow, run 77's router took 2 h 4 min (9,861, 1,010, 446, 10 and 0 violations after passes 0 to
+  4; runs/route-runtime.rst, section 6, and runs/eco-closure.rst, section 14).
 - Finding 7 (a placement that follows the data flow) was not tried: global route uses 10.75% of the routing
   resources with no overflow (run 40), so it cannot judge the change, and only a detailed route of about 3 h can.
 - Release 1.0 (a clean `make signoff` start to end with a `--release` run) is not made.
