@@ -111,7 +111,7 @@ cts: place
 	$(call stage,4_cts,$(STAMPS)/3_place $(COMMON) flow/cts.tcl $(FUNC_SDC),$(BUILD)/4_cts.odb,$(OPENROAD) flow/cts.tcl)
 
 grt: cts
-	$(call stage,5_1_grt,$(STAMPS)/4_cts $(COMMON) flow/grt.tcl flow/eco_procs.tcl $(FUNC_SDC),$(BUILD)/5_1_grt.odb,$(OPENROAD) flow/grt.tcl)
+	$(call stage,5_1_grt,$(STAMPS)/4_cts $(COMMON) flow/grt.tcl flow/clock_procs.tcl $(FUNC_SDC),$(BUILD)/5_1_grt.odb,$(OPENROAD) flow/grt.tcl)
 
 route: grt
 	$(call stage,5_route,$(STAMPS)/5_1_grt $(COMMON) flow/route.tcl $(FUNC_SDC),$(BUILD)/5_route.odb,$(OPENROAD) flow/route.tcl)
@@ -128,7 +128,7 @@ reroute = flow/reroute.sh $(1)
 # Slew, setup and hold repaired on the routed database's extracted
 # parasitics, and what that changes rerouted.
 eco: route
-	$(call stage,6_eco,$(STAMPS)/5_route $(COMMON) flow/eco.tcl flow/eco_procs.tcl $(REROUTE_FILES) $(FUNC_SDC),$(BUILD)/6_eco.odb,$(OPENROAD) flow/eco.tcl && $(call reroute,6_eco))
+	$(call stage,6_eco,$(STAMPS)/5_route $(COMMON) flow/eco.tcl flow/eco_procs.tcl flow/clock_procs.tcl $(REROUTE_FILES) $(FUNC_SDC),$(BUILD)/6_eco.odb,$(OPENROAD) flow/eco.tcl && $(call reroute,6_eco))
 
 # Each Liberty corner and each mode's SDC is written in a session of its own.
 VIEW_CORNERS := WC TC BC

@@ -11,6 +11,7 @@
 
 source [file join [file dirname [info script]] platform.tcl]
 source [file join [file dirname [info script]] eco_procs.tcl]
+source [file join [file dirname [info script]] clock_procs.tcl]
 
 read_db [file join $::env(BUILD) 5_route.odb]
 platform_settings

@@ -3,7 +3,7 @@
 # ==============================================================================
 
 source [file join [file dirname [info script]] platform.tcl]
-source [file join [file dirname [info script]] eco_procs.tcl]
+source [file join [file dirname [info script]] clock_procs.tcl]
 
 read_db [file join $::env(BUILD) 4_cts.odb]
 platform_settings
