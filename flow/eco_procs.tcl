@@ -41,3 +41,19 @@ proc routed_clean {text} {
   }
   return [expr {[llength $counts] / 2}]
 }
+
+# The signal nets that a detailed-route report names in its markers' sources
+# lines, sorted; an error where violations are left and no net is named
+# (flow/reroute.tcl; scripts/reroute_check.tcl feeds it both).
+proc router_named_nets {left text} {
+  set named [dict create]
+  foreach {all srcs} [regexp -all -inline {srcs: ([^\n]*)} $text] {
+    foreach src [split [string trim $srcs]] {
+      if {[string match "net:*" $src]} { dict set named [string range $src 4 end] 1 }
+    }
+  }
+  if {$left > 0 && [dict size $named] == 0} {
+    error "reroute: $left violations left and no net named in the router's report"
+  }
+  return [lsort [dict keys $named]]
+}

@@ -34,16 +34,9 @@ puts "reroute: detailed route took [expr {[clock seconds] - $start}] s"
 set left [routed_violations $routed]
 set out [open [file join $::env(BUILD) $::env(STAGE)_router_flagged.txt] w]
 if {$left > 0} {
-  set text [exec cat $drc_report]
-  set named [dict create]
-  foreach {all srcs} [regexp -all -inline {srcs: ([^\n]*)} $text] {
-    foreach src [split [string trim $srcs]] {
-      if {[string match "net:*" $src]} { dict set named [string range $src 4 end] 1 }
-    }
-  }
-  if {[dict size $named] == 0} { error "reroute: $left violations left and no net named in $drc_report" }
-  foreach name [lsort [dict keys $named]] { puts $out $name }
-  puts "reroute: $left violations left after the detailed route, on [dict size $named] nets listed for the next round"
+  set named [router_named_nets $left [exec cat $drc_report]]
+  foreach name $named { puts $out $name }
+  puts "reroute: $left violations left after the detailed route, on [llength $named] nets listed for the next round"
 } else {
   puts "reroute: 0 violations after [expr {[llength [regexp -all -inline {Number of violations = \d+} $routed]]}] passes"
 }
