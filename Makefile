@@ -118,17 +118,19 @@ route: grt
 
 # $(call reroute,STAGE): the nets that STAGE's edit listed are routed with
 # every other wire held and checked, in rounds (flow/reroute.sh), and
-# flow/eco_close.tcl fills, saves and extracts STAGE's database. The ECO and
-# the hold stage use it. The ECO's clock changes are made ahead of the
-# detailed route (flow/grt.tcl), since on the 252 nets that they touched on
-# the routed database the rounds did not converge (runs.csv run 62).
-REROUTE_FILES := flow/reroute.sh flow/reroute.py flow/reroute.tcl flow/reroute_drc.tcl flow/eco_close.tcl
+# flow/eco_close.tcl fills, saves and extracts STAGE's database; with
+# 'whole' after it, or where markers remain after the last round, the whole
+# die is routed again instead (flow/reroute_whole.tcl). The hold stage uses
+# the rounds; the ECO routes the whole die, since its rounds did not
+# converge on 252 nets in runs.csv run 62, nor on 39 in run 80, where the
+# router's checker was seen to miss corner spacing against held wiring.
+REROUTE_FILES := flow/reroute.sh flow/reroute.py flow/reroute.tcl flow/reroute_drc.tcl flow/reroute_whole.tcl flow/eco_close.tcl
 reroute = flow/reroute.sh $(1)
 
 # Slew, setup and hold repaired on the routed database's extracted
-# parasitics, and what that changes rerouted.
+# parasitics, and the whole die routed again.
 eco: route
-	$(call stage,6_eco,$(STAMPS)/5_route $(COMMON) flow/eco.tcl flow/eco_procs.tcl flow/clock_procs.tcl $(REROUTE_FILES) $(FUNC_SDC),$(BUILD)/6_eco.odb,$(OPENROAD) flow/eco.tcl && $(call reroute,6_eco))
+	$(call stage,6_eco,$(STAMPS)/5_route $(COMMON) flow/eco.tcl flow/eco_procs.tcl flow/clock_procs.tcl $(REROUTE_FILES) $(FUNC_SDC),$(BUILD)/6_eco.odb,$(OPENROAD) flow/eco.tcl && $(call reroute,6_eco) whole)
 
 # Each Liberty corner and each mode's SDC is written in a session of its own.
 VIEW_CORNERS := WC TC BC

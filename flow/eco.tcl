@@ -5,9 +5,8 @@
 # that flow/grt.tcl takes ahead of the detailed route run again here and
 # find nothing where they did their work; then slew, setup by sizing alone
 # and hold are repaired. The nets that the changes touch are listed, and the
-# stage's recipe routes them with every other wire held (flow/reroute.sh)
-# and closes the database (flow/eco_close.tcl). With nothing to repair no
-# net is listed and the routed database goes on unchanged.
+# stage's recipe routes the whole die again (flow/reroute.sh with 'whole',
+# flow/reroute_whole.tcl) and closes the database (flow/eco_close.tcl).
 
 source [file join [file dirname [info script]] platform.tcl]
 source [file join [file dirname [info script]] eco_procs.tcl]
@@ -64,8 +63,10 @@ repair_timing -setup -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_bu
   -skip_pin_swap -skip_last_gasp
 set delayed [delay_late_gate_enables 5 40 10 BUFx2_ASAP7_75t_L]
 puts "eco: $delayed clock buffers ahead of late-enabled gates"
-# The parasitics are extracted here, so the hold margin is small.
-set hold_margin_ps 5
+# The parasitics are extracted here, but the whole die is routed again after
+# this repair, which moves every net's parasitics: 15 ps of margin leaves
+# room for that, and the hold stage mends what the new route still misses.
+set hold_margin_ps 15
 repair_timing -hold -hold_margin $hold_margin_ps
 
 # Only new and resized cells move in the legalization.
@@ -84,12 +85,13 @@ foreach inst $locked { $inst setPlacementStatus PLACED }
 # Nets to reroute
 # ------------------------------------------------------------------------------
 
-# Every net on a new, moved or resized cell loses its wire and is routed
-# again with the rest held. Until runs.csv run 67 the ECO rerouted the whole
-# die instead (2 h 50 min), because the held-wire rounds did not converge on
-# its 252 changed nets (run 62); with its clock changes made ahead of the
-# detailed route, what is left here is a few sized cells and hold buffers,
-# on which the rounds converged in the hold stage (runs 59 and 67).
+# The nets on new, moved or resized cells are listed and lose their wires;
+# flow/reroute_whole.tcl then routes the whole die again. The held-wire
+# rounds, which route only these nets, did not converge on the ECO's 252
+# changed nets in runs.csv run 62, nor, with its clock changes made ahead of
+# the detailed route, on its 39 nets in run 80 (39, 21, 17 and 37 nets in
+# rounds 1 to 4): the router's checker does not apply the corner-spacing
+# rule against the held nets' special wiring (flow/reroute_whole.tcl).
 set touched [dict create]
 set changed 0
 foreach inst [[block] getInsts] {
