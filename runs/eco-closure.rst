@@ -640,3 +640,62 @@ run. Since ``flow/eco_procs.tcl`` is an input of the global-route stage,
 that commit also invalidates run 77's global route and route (run 79 was
 stopped when the global route began again).
 
+
+15. Why the held-wire rounds do not converge (run 80)
+-----------------------------------------------------
+
+Commit d7767ce moved the clock procedures to ``flow/clock_procs.tcl``, so
+that the reroute procedures are no longer an input of the global-route
+stage, and commit 21460cf moved the parsing of the router's marker report
+into ``router_named_nets``, which ``make reroute-check`` now feeds a report
+naming two nets and one naming none. Run 80 (``make signoff THREADS=14
+SIGNOFF_CORES=14`` in a fresh clone of 21460cf with an empty build folder,
+on a host about 2.7 times as fast as that of run 77) repeated run 77's
+stages exactly: the same global route (51,671 cells), the same router
+violations after each pass (route-runtime.rst, section 7), setup +17.5 ps
+and hold -3.0 ps on the routed database, and the same 27 ECO cells and 39
+nets. The held-wire rounds then went:
+
+=====  ==========  ===================================================
+Round  Nets        Result
+=====  ==========  ===================================================
+1      39          routed clean; the check flagged 21 nets (20
+                   corner-spacing markers)
+2      21          the scratch router left violations between net2582
+                   and net3172, both flagged (c8276a5); the check
+                   flagged 16 nets
+3      17          routed clean; the check flagged 37 nets (30
+                   corner-spacing markers)
+4      37          routed clean; its check was killed for lack of
+                   memory (17.7 GB resident), because the two probe
+                   sessions below ran beside it, and the stage failed
+                   there, so round 4's markers are not known
+=====  ==========  ===================================================
+
+Each round frees the round's net and the held net of each marker, and the
+freed held nets make new markers against the nets still held, so the list
+grew from round 2 to round 4 instead of shrinking; whether round 4 would
+have ended clean is not known, since its check did not finish. The cause is in the scratch session itself. The
+probe runs/corner-spacing-probe.tcl ran the router's checker
+(``drt::check_drc``) on the six tiles of round 3, once on the scratch
+database, where every held net is special wiring, and once on the spliced
+database, where the same wires belong to ordinary nets: the scratch
+database gave 7 markers on the round's nets, all end-of-line rules on two
+nets, and none of corner spacing; the spliced database gave 37, 30 of them
+corner spacing, at the same places. The router checks its work with that
+checker, which measures the corner-spacing rule between the shapes of
+ordinary nets only (special wiring enters its spacing checks separately),
+so a scratch route cannot see a corner-spacing miss against a held net,
+and no number of rounds removes that blind spot.
+
+Commit 70abeba therefore has the ECO route the whole die again after its
+edit (``flow/reroute_whole.tcl``): every signal wire is removed, and the
+global and detailed routes run with the route stages' layers and
+adjustments; the detailed route must end with no violation. On this host
+that costs about one route stage (2,856 s in run 80). The ECO's hold
+margin rose from 5 to 15 ps, since a new route moves every net's
+parasitics; the hold stage keeps the held-wire rounds for its few nets and
+falls back to the same whole-die route if markers remain after round 4.
+Run 81 continued run 80's build folder at commit 70abeba: the stamps of
+every stage through the route matched, since no input of those stages
+changed, and the ECO and the later stages ran.

@@ -141,3 +141,34 @@ CPU-hours, 1,326). Pass 2 and the later ones were still running at the
 commit that records pass 1, so the whole route's time is not known. The
 adjustment is not yet in the flow: only a whole route can show what it
 saves.
+
+7. The whole route with the adjustment (runs 77 and 80)
+-------------------------------------------------------
+
+Commit 1e8575f put the M2 0.6 and M3 0.45 adjustments into the flow's
+global-route stage, together with the ECO's clock steps (runs.csv run 76).
+Run 77, a clean ``make signoff THREADS=14`` of that commit, and run 80, a
+clean build of commit 21460cf on a later host, routed the same
+global-route database (same cell count, 51,671, and the same buffers) and
+left the same violations after every pass. The router's log of each:
+
+=====  ===============  ===============  ===========================
+Pass   Run 77           Run 80           Violations left (both runs)
+=====  ===============  ===============  ===========================
+0      32 min           11 min 11 s      9,861
+1      54 min           16 min 29 s      1,010
+2      23 min           9 min 34 s       446
+3      12 min           5 min 47 s       10
+4      under 3 min      1 min 26 s       0
+All    2 h 3 min 36 s   44 min 36 s      (run 50: 2 h 41 min)
+=====  ===============  ===============  ===========================
+
+Run 80's router used 7.2 CPU-hours at a peak of 25.3 GB, and its route
+stage took 2,856 s against run 77's 7,796 s: the later host is about 2.7
+times as fast, so only runs 50, 75 and 77, whose first passes took 33, 40
+and 32 minutes, compare by time. Among those, the adjustment took the
+router from 2 h 41 min (run 50) to 2 h 4 min (run 77, 23% less), with
+21% fewer violations after pass 0 (9,861 against 12,535) and none left
+after pass 4 rather than pass 6. Both runs read setup +17.5 ps and hold
+-3.0 ps on the routed database with its extracted parasitics (run 50:
+-12.0 ps and +4.8 ps), with 286,866 um of wire and 453,872 vias in run 80.
