@@ -8,7 +8,9 @@
 # rerouted database on its own extracted parasitics, repairs hold with the
 # same 5 ps margin and lists the nets that the repair changes; the stage's
 # recipe routes them alone (flow/reroute.py) and closes the database
-# (flow/eco_close.tcl). With nothing to repair no net is listed.
+# (flow/eco_close.tcl). With nothing to repair no net is listed. Ahead of
+# the repair, split clock buffers that the ECO put in series are merged
+# (collapse_split_chains).
 
 source [file join [file dirname [info script]] platform.tcl]
 source [file join [file dirname [info script]] eco_procs.tcl]
@@ -32,6 +34,72 @@ foreach inst [[block] getInsts] {
   if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
   dict set before [$inst getName] [signature $inst]
 }
+
+# ------------------------------------------------------------------------------
+# Split clock buffers in series
+# ------------------------------------------------------------------------------
+# The ECO's far-sink step (split_clock_leaves) can take the input of a split
+# buffer that flow/grt.tcl placed as a far sink of its own, and put a second
+# split buffer at the same place ahead of it: the sinks behind it then gain
+# a stage. In runs.csv run 81 the port register s_prev_tready sat behind
+# clkbuf_split16838 and clkbuf_split15479 in series, each with a single
+# load, and arrived 55.6 ps after the pixel clock's mean at SS against the
+# 46.3 ps that sign-off allows port registers. A split buffer whose output
+# drives only the input of another split buffer of the same cell now takes
+# over that buffer's loads, and the second buffer and its net are removed:
+# the same cell at the same place drives the same sinks, one stage earlier.
+# The loads keep their wires except the clock pin's net, which is listed.
+proc collapse_split_chains {} {
+  # Pairs are found first and edited after, so that no removed cell is met
+  # again; a cell in two pairs (three in series) is edited once.
+  set pairs {}
+  foreach inst [[block] getInsts] {
+    if {![string match clkbuf_split* [$inst getName]]} continue
+    set input [$inst findITerm A]
+    set net_in [$input getNet]
+    if {$net_in eq "NULL"} continue
+    set loads 0
+    set driver ""
+    foreach iterm [$net_in getITerms] {
+      if {[$iterm isInputSignal]} { incr loads }
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$loads != 1 || $driver eq "" || ![string match clkbuf_split* [$driver getName]]} continue
+    if {[[$driver getMaster] getName] ne [[$inst getMaster] getName]} continue
+    lappend pairs [list $driver $inst]
+  }
+  set used [dict create]
+  set collapsed {}
+  foreach pair $pairs {
+    lassign $pair driver inst
+    set driver_name [$driver getName]
+    set name [$inst getName]
+    if {[dict exists $used $driver_name] || [dict exists $used $name]} continue
+    dict set used $driver_name 1
+    dict set used $name 1
+    set net_in [[$inst findITerm A] getNet]
+    set net_out [[$inst findITerm Y] getNet]
+    set moved {}
+    foreach iterm [$net_out getITerms] {
+      if {[$iterm getInst] ne $inst} { lappend moved $iterm }
+    }
+    foreach iterm $moved {
+      $iterm disconnect
+      $iterm connect $net_in
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net_out
+    puts "eco_hold: $driver_name takes the [llength $moved] loads of $name, which is removed"
+    lappend collapsed [list $net_in [lmap iterm $moved {$iterm getInst}]]
+  }
+  return $collapsed
+}
+set collapsed [collapse_split_chains]
+# The loads moved to another clock net keep their other wires.
+foreach item $collapsed {
+  foreach inst [lindex $item 1] { dict set before [$inst getName] [signature $inst] }
+}
+puts "eco_hold: [llength $collapsed] split clock buffers in series removed"
 
 set hold_margin_ps 5
 set_routing_layers -signal [join $plan(signal_layers) -] -clock [join $plan(clock_layers) -]
@@ -67,7 +135,11 @@ foreach inst [[block] getInsts] {
   }
 }
 
-if {$changed > 0} {
+foreach item $collapsed {
+  set net [lindex $item 0]
+  dict set touched [$net getName] $net
+}
+if {$changed > 0 || [llength $collapsed] > 0} {
   puts "eco_hold: $changed cells new or changed, [dict size $touched] nets to reroute"
   foreach net [dict values $touched] {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
