@@ -79,3 +79,4 @@ run,id,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,note
 78,eco-edit-trial,1e8575f,6_eco,-12.0,,4.8,,,,"flow/eco.tcl of 1e8575f (edits only, no reroute) on run 50's routed database with its SPEF, one thread, output outside the build folder: the same changes as runs 48, 54 and 67 (20 far-sink buffers, 2 buffers ahead of the raw input registers' leaves, 1 ahead of _55249_, 3 hold buffers; 95 cells, 252 nets listed for the held-wire reroute); a check that the new stage's edit runs and writes its database and list, not a result for the flow, since run 50's route has none of the clock steps that flow/grt.tcl now takes"
 79,release-build-fourth-resume,c8276a5,5_1_grt,,,,,,,"make signoff THREADS=14 SIGNOFF_CORES=14 in run 77's build folder after pulling c8276a5, to rerun the ECO with the new rounds; the global-route stage ran again, since flow/eco_procs.tcl, which c8276a5 changed, is among its inputs, and it was stopped by hand after 3 minutes; no result"
 80,release-build-fifth,21460cf,6_eco,17.5,0.0,-3.0,0,,23675.6,"make signoff THREADS=14 SIGNOFF_CORES=14 in a fresh clone of 21460cf with an empty build folder, on a host about 2.7 times as fast as run 77's: synthesis to global route as run 77 (51,671 cells, 9 gate and 1,320 hold buffers) in 657 s; route stage 2,856 s, router 44 min 36 s (7.2 CPU-hours, peak 25.3 GB) with 9,861, 1,010, 446, 10 and 0 violations after passes 0 to 4 (passes 11 min 11 s, 16 min 29 s, 9 min 34 s, 5 min 47 s, 1 min 26 s), 286,866 um of wire, setup +17.5 ps and hold -3.0 ps as run 77; the ECO made run 77's 27 cells and 39 nets; held-wire rounds of 39, 21, 17 and 37 nets: round 1 routed clean and its check flagged 21 nets, round 2 left scratch-router violations on net2582 and net3172 (both flagged, c8276a5) and 16 flagged, round 3 routed clean and 37 flagged (30 corner-spacing markers), round 4 routed clean and its check was killed for lack of memory because two probe sessions (runs/corner-spacing-probe.tcl) ran beside it, so the stage failed; the probe found no corner-spacing marker on round 3's scratch database where the spliced database had 30 (eco-closure.rst, section 15)"
+81,release-build-fifth-eco,70abeba,7_finish,13.9,0.0,5.3,0,0,,"make signoff THREADS=14 SIGNOFF_CORES=14 continuing run 80's build folder after pulling 70abeba: stamps through the route unchanged (no input of those stages changed since 21460cf), ECO stage 3,737 s: the same edit as run 80 with a 15 ps hold margin (41 cells, 61 nets), then the whole die routed again (flow/reroute_whole.tcl: global route 10 s, detailed route 3,478 s, 9,734, 979, 514, 9, 1, 1 and 0 violations after passes 0 to 6, peak 26.2 GB), setup +13.9 ps and hold -6.1 ps on its extraction; hold stage 255 s: 2 hold buffers, 6 nets routed with the rest held in one round, hold +5.3 ps; finish 263 s; the sign-off run ended SIGNOFF FAIL on clocks alone (port_skew/func/SS/clk_pix 55.6 ps against 46.3 ps at s_prev_tready, which sat behind two split buffers in series), 27 checks passed, record within 2%; own checks: scan flush of all eight chains passed, SLVT 3.4%, root gate enable +280.6 ps, clk_pix insertion 381.4 ps and skew 129.6 ps (pending), clk_reg 199.4 and 22.1 ps; the power check was stopped by hand when commit fc80db3 made the database stale"
