@@ -699,3 +699,41 @@ falls back to the same whole-die route if markers remain after round 4.
 Run 81 continued run 80's build folder at commit 70abeba: the stamps of
 every stage through the route matched, since no input of those stages
 changed, and the ECO and the later stages ran.
+
+16. The whole-die ECO reroute and series split buffers (runs 81 and 82)
+-----------------------------------------------------------------------
+
+Run 81 continued run 80's build folder at commit 70abeba (the stamps of
+every stage through the route matched). The ECO made the same edit with a
+15 ps hold margin (41 cells, 61 nets), removed every signal wire and routed
+the die again: global route 10 s, detailed route 3,478 s with 9,734, 979,
+514, 9, 1, 1 and 0 violations after passes 0 to 6 (peak 26.2 GB), and
+setup +13.9 ps and hold -6.1 ps on its extraction. The hold stage added 2
+hold buffers and routed their 6 nets with the rest held in one round
+(hold +5.3 ps). The whole sign-off run on that database failed on one item
+only::
+
+    FAIL  clocks       15 of 16 items passed
+        fail port_skew/func/SS/clk_pix: 0.055611 ns (at most 0.046295),
+        s_prev_tready$_DFF_P_/CLK at 0.3486, mean 0.293; 1 of 85 port registers over
+
+The register's clock path ended in two split buffers in series,
+``clkbuf_split16838`` and ``clkbuf_split15479``, each with a single load
+at the same spot. The global-route stage had split that far group, and the
+buffer then moved in legalization, so that the ECO's far-sink step on the
+routed database took the buffer's input for a far sink and put a second
+buffer ahead of it. All nine of the ECO's far-sink buffers were of that
+kind. Commit fc80db3 merges such pairs in the hold stage
+(``collapse_split_chains`` in ``flow/eco_hold.tcl``): the first buffer
+takes the second one's loads, and the second buffer and its net are
+removed. Only the clock net that gains the loads is rerouted. On run 81's
+ECO database the step removed nine buffers, and the hold repair that
+follows then needed no buffer. A cleaner fix would keep the far-sink step
+from taking a split buffer's input for a sink, but that step is an input
+of the global-route stage, so the change would cost a new route. It is
+listed as open.
+
+Run 82 continued the same build folder at fc80db3, and only the hold stage
+and later stages ran. The hold stage removed the nine series buffers and
+routed their 9 clock nets with the rest held in three rounds (9, 4 and 2
+nets; 524 s), to setup +13.8 ps and hold +7.2 ps.
