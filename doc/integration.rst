@@ -233,10 +233,10 @@ Known Misses
 ============
 
 The misses of this hand-off are listed in the README's table of targets and in ``signoff/pending``, each
-with its figure, its cause and the run that measured it. On the final database of runs.csv run 67, which
-the whole sign-off run passed (run 73), they are the project's own targets for the ``clk_pix`` tree:
-372.4 ps of insertion delay against 350 ps and 121.0 ps of skew against 80 ps. The Liberty views carry
-that insertion delay, so the SoC's tree balances to it.
+with its figure, its cause and the run that measured it. On the final database of release 1.0 (runs.csv
+run 82), which the whole sign-off run and the release run passed, they are the project's own targets for
+the ``clk_pix`` tree: 364.9 ps of insertion delay against 350 ps and 113.1 ps of skew against 80 ps. The
+Liberty views carry that insertion delay, so the SoC's tree balances to it.
 
 
 ==================

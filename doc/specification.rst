@@ -854,28 +854,32 @@ first two passes (runs/route-runtime.rst, section 6).
 After detailed routing the ECO stage (``flow/eco.tcl``) times the routed database on its extracted
 parasitics at both corners and takes the same steps again, where they find what the global route's
 estimate did not show, then sizes for setup (rebuffering needs global routes that a routed database
-lacks) and repairs hold with a 5 ps margin. The ECO's timer has the routed database's parasitics, which
-hold nothing for the nets that the ECO creates, so it takes them as wires of no length; on the release
-build this hid 17.8 ps of the raw input registers' capture clock behind three new clock buffers, and hold
-missed by 12.5 ps at FF after the reroute (runs.csv runs 54 and 55). So a second stage,
-``flow/eco_hold.tcl``, times the ECO's rerouted database on its own extracted parasitics and repairs hold
-with the same 5 ps margin; with nothing to repair it keeps the database.
+lacks) and repairs hold with a 15 ps margin. It then removes every signal wire and routes the whole die
+again with the route stages' settings (``flow/reroute_whole.tcl``); the detailed route must end with no
+violation. The margin covers the change that a new route makes to every net's parasitics: on release 1.0
+hold read -6.1 ps after that route (runs.csv run 81). A second stage, ``flow/eco_hold.tcl``, times the
+ECO's rerouted database on its own extracted parasitics. It first merges split clock buffers in series:
+where the ECO's far-sink step took the input of a split buffer that the global-route stage had placed as a
+far sink of its own, the first buffer takes the second one's loads and the second is removed (nine pairs
+on release 1.0, whose port register ``s_prev_tready`` had arrived 55.6 ps after the clock's mean at SS
+against the 46.3 ps port window; run 81). It then repairs hold with a 5 ps margin; with nothing to change
+it keeps the database.
 
-In both stages only new and resized cells move in the legalization, and the nets on changed cells are
+In the hold stage only new and resized cells move in the legalization, and the nets on changed cells are
 routed alone (``flow/reroute.sh``): every other routed signal net is held as special wiring with its exact
 shapes, in a scratch session read from DEF, so the router cannot rip up an untouched net, and the new wires
-are copied back into the edited database, each checked shape by shape. The router does not check
-corner-to-corner spacing against special wiring, so each round's new wires are then checked by the
-router's own checker on the spliced database, on the tiles of the die that they reach; the nets of every
-marker between a new and a held wire lose their wires and are routed in the next round, up to four
-rounds, and the stage fails if a marker remains. On the 252 nets of the ECO's clock changes on the routed
-database these rounds did not converge (44, 22, 32 and 54 markers in rounds 1 to 4 of run 62), which is
-why those changes now come before the detailed route; on the hold stage's 30 nets of run 59 a second round
-of 8 nets left no marker (run 63; runs/eco-closure.rst, section 10), and on the 21 nets of run 67 a second
-round of 2 nets, after which the whole sign-off run met hold at every corner in both modes (+4.5 ps) with
-clean routing and drc. Keeping the held nets beside the changed ones as regular wiring instead, so that
-the router would see them, cost as much as a reroute of the whole database (runs 68 to 71,
-runs/eco-closure.rst, section 11). In both repairs the scan inputs carry their shift-mode budgets and ``scan_en`` is left
+are copied back into the edited database, each checked shape by shape. The router's checker applies the
+corner-spacing rule only between ordinary nets' shapes, so it cannot see such a miss against special
+wiring (runs/corner-spacing-probe.tcl, run 80); each round's new wires are therefore checked by that
+checker on the spliced database, on the tiles of the die that they reach, and the nets of every marker
+between a new and a held wire lose their wires and are routed in the next round, up to four rounds. If a
+marker remains after the fourth, the whole die is routed again as in the ECO. The rounds did not converge
+on the ECO's 252 nets of run 62, and grew from 21 to 37 nets on its 39 nets of run 80, which is why the
+ECO routes the whole die; on the hold stage's nets they converged in run 63 (two rounds), run 67 (two) and
+run 82 (9, 4 and 2 nets in three rounds), after which the whole sign-off run met hold at every corner in
+both modes (+6.4 ps at FF) with clean routing and drc. Keeping the held nets beside the changed ones as
+regular wiring instead, so that the router would see them, cost as much as a reroute of the whole database
+(runs 68 to 71, runs/eco-closure.rst, section 11). In both repairs the scan inputs carry their shift-mode budgets and ``scan_en`` is left
 free, so the shift paths from ``scan_in`` and along the chains are repaired in the same session as the
 functional paths.
 
@@ -907,18 +911,18 @@ horizontal blanking is 30 cycles, and the gate closes for only the part left aft
 4,000 it closes for most of 160 cycles. The power report states the gate-closed share of a line in the
 run against that of the full-size line.
 
-The measured figures come from the routed database of the release build with its SPEF (runs.csv run 42),
-and every one but the gated share rests on the abstract SRAM model, so they are estimates. The table gives
-them against the targets.
+The measured figures come from the final database of release 1.0 with its SPEF (runs.csv run 82,
+``make signoff`` at commit fc80db3, by ``scripts/power.sh``), and every one but the gated share rests on the
+abstract SRAM model, so they are estimates. The table gives them against the targets.
 
 =========================  ===========================  ==========================
-Target                     Limit                        Measured (run 42)
+Target                     Limit                        Measured (run 82)
 =========================  ===========================  ==========================
-Full load                  recorded                     22.60 mW standard cells
-Idle                       15% of full load             4.5% (1.03 mW)
-Half rate                  60% of full load             52.9% (11.95 mW)
+Full load                  recorded                     22.74 mW standard cells
+Idle                       15% of full load             4.7% (1.07 mW)
+Half rate                  60% of full load             52.9% (12.04 mW)
 Gated flops                at least 95%                 99.5% (9,420 of 9,465)
-Static scene               20% of full motion           9.6% (0.33 of 3.39 mW)
+Static scene               20% of full motion           9.6% (0.32 of 3.38 mW)
 =========================  ===========================  ==========================
 
 

@@ -158,3 +158,88 @@ The build is not signed off. The ECO must run to its end with the
 neighbour reroute, and its result must be judged; the stage-gate enable
 (-1.4 ps in the ECO's timer), the port-register skew, three slew pins
 and the pixel tree's skew stay open in signoff/pending with their causes.
+
+Release 1.0 build (runs 80 to 85)
+=================================
+
+7. Build
+--------
+
+The build of release 1.0 ran in one build folder that started empty, a
+fresh clone of commit 21460cf on a host about 2.7 times as fast as that of
+the earlier runs, all at fourteen threads (``make signoff THREADS=14
+SIGNOFF_CORES=14``). It took three invocations; the second and third
+followed commits that changed only inputs of the ECO and hold stages, so
+the stamps of the earlier stages matched and only the later stages ran
+(runs/eco-closure.rst, sections 15 and 16):
+
+============================  =========  ======  ===========================================
+Stage                         Time       Run     Result
+============================  =========  ======  ===========================================
+Synthesis to global route     657 s      80      51,671 cells, no overflow, as run 77
+Detailed route                2,856 s    80      0 violations after pass 4, setup +17.5 ps,
+                                                 hold -3.0 ps
+ECO, held-wire rounds         stopped    80      rounds of 39, 21, 17 and 37 nets; round 4's
+                                                 check killed for lack of memory
+ECO, whole-die reroute        3,737 s    81      0 violations after pass 6, setup +13.9 ps,
+                                                 hold -6.1 ps
+Hold stage                    524 s      82      9 series split buffers merged, 9 nets in
+                                                 three rounds, setup +13.8 ps, hold +7.2 ps
+Finish                        263 s      82      GDS, views, SPEF
+============================  =========  ======  ===========================================
+
+8. Sign-off and release runs
+----------------------------
+
+The whole sign-off run inside run 82's ``make signoff`` ended::
+
+    SIGNOFF PASS blanding_tnr: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+``lock`` is not applicable there because the build's clone has no locked
+limits beside it. The release run from the main checkout on the same
+build folder (``signoff run signoff/blanding_tnr.toml --release``), where
+``lock`` compares the locked limits, ran twice. The first (run 83) passed,
+but while it ran a ``make views THREADS=4`` in the build's clone re-ran
+synthesis, because the stage stamps include the thread count, and began
+the floorplan stage before it was stopped. The netlist that it wrote had
+the same sha256 as the one that sign-off had read, and the later stages
+were untouched. The stamps were restored with ``make floorplan
+THREADS=14``, after which every later stage read as unchanged, and the
+release run was repeated undisturbed as run 85::
+
+    SIGNOFF PASS blanding_tnr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The main figures (report.json of run 82): setup +14.2 ps (func, SS) and
++615.5 ps (shift, SS); hold +6.5 ps (func, FF), +6.4 ps (shift, FF) and
++34.6 ps (SS); clock-pin slew at most 50.2 ps at TT; clk_pix port-register
+skew 36.0 ps at SS against 46.3 ps; static IR drop 1.13% on VDD and 0.95%
+on VSS; 0 router violations, 0 opens, LVS pass, 0 drc errors on 258 rules;
+51,683 cells, 287,399 um of wire and 455,535 vias; 36.62 mW at TT with the
+macros' model (an estimate). The record check passed, so runs/signoff.csv
+was not rewritten.
+
+9. The project's checks and views
+---------------------------------
+
+The checks of ``make signoff`` on the final database with its SPEF (run
+82): scan flush through all eight chains (1,138 to 1,190 flops), the
+four-state check, the SLVT share (3.4%), the root gate's enable slack
+(+280.6 ps), clk_reg (199.4 ps insertion, 22.1 ps skew) and the four power
+targets (idle 4.7%, half rate 52.9%, static spatial 9.6%, gated flops
+99.5%; all but the last estimates on the abstract SRAM model) passed, and
+each bad-input run failed as it must. ``clk_pix`` missed its insertion
+(364.9 ps against 350) and skew (113.1 ps against 80) targets, which stand
+in signoff/pending, so ``make signoff`` exited with an error.
+
+``make views`` (run 84) read every view back in fresh sessions: VIEWS
+PASS with 49 items; the block's Liberty differs from flat timing by at
+most 2.9 ps at WC, 2.1 ps at TC and 1.7 ps at BC, all on
+``m_white_tdata[2]`` clock to output. ``make views-bad`` rejected the
+truncated LEF, and ``make picture`` redrew runs/layout_final.png.
+
+10. What stays open
+-------------------
+
+The ``clk_pix`` insertion and skew targets (signoff/pending). The build
+took three invocations on one folder rather than one uninterrupted run.
+The hold stage's fallback to a whole-die route has not been exercised.

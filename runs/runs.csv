@@ -80,3 +80,7 @@ run,id,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,note
 79,release-build-fourth-resume,c8276a5,5_1_grt,,,,,,,"make signoff THREADS=14 SIGNOFF_CORES=14 in run 77's build folder after pulling c8276a5, to rerun the ECO with the new rounds; the global-route stage ran again, since flow/eco_procs.tcl, which c8276a5 changed, is among its inputs, and it was stopped by hand after 3 minutes; no result"
 80,release-build-fifth,21460cf,6_eco,17.5,0.0,-3.0,0,,23675.6,"make signoff THREADS=14 SIGNOFF_CORES=14 in a fresh clone of 21460cf with an empty build folder, on a host about 2.7 times as fast as run 77's: synthesis to global route as run 77 (51,671 cells, 9 gate and 1,320 hold buffers) in 657 s; route stage 2,856 s, router 44 min 36 s (7.2 CPU-hours, peak 25.3 GB) with 9,861, 1,010, 446, 10 and 0 violations after passes 0 to 4 (passes 11 min 11 s, 16 min 29 s, 9 min 34 s, 5 min 47 s, 1 min 26 s), 286,866 um of wire, setup +17.5 ps and hold -3.0 ps as run 77; the ECO made run 77's 27 cells and 39 nets; held-wire rounds of 39, 21, 17 and 37 nets: round 1 routed clean and its check flagged 21 nets, round 2 left scratch-router violations on net2582 and net3172 (both flagged, c8276a5) and 16 flagged, round 3 routed clean and 37 flagged (30 corner-spacing markers), round 4 routed clean and its check was killed for lack of memory because two probe sessions (runs/corner-spacing-probe.tcl) ran beside it, so the stage failed; the probe found no corner-spacing marker on round 3's scratch database where the spliced database had 30 (eco-closure.rst, section 15)"
 81,release-build-fifth-eco,70abeba,7_finish,13.9,0.0,5.3,0,0,,"make signoff THREADS=14 SIGNOFF_CORES=14 continuing run 80's build folder after pulling 70abeba: stamps through the route unchanged (no input of those stages changed since 21460cf), ECO stage 3,737 s: the same edit as run 80 with a 15 ps hold margin (41 cells, 61 nets), then the whole die routed again (flow/reroute_whole.tcl: global route 10 s, detailed route 3,478 s, 9,734, 979, 514, 9, 1, 1 and 0 violations after passes 0 to 6, peak 26.2 GB), setup +13.9 ps and hold -6.1 ps on its extraction; hold stage 255 s: 2 hold buffers, 6 nets routed with the rest held in one round, hold +5.3 ps; finish 263 s; the sign-off run ended SIGNOFF FAIL on clocks alone (port_skew/func/SS/clk_pix 55.6 ps against 46.3 ps at s_prev_tready, which sat behind two split buffers in series), 27 checks passed, record within 2%; own checks: scan flush of all eight chains passed, SLVT 3.4%, root gate enable +280.6 ps, clk_pix insertion 381.4 ps and skew 129.6 ps (pending), clk_reg 199.4 and 22.1 ps; the power check was stopped by hand when commit fc80db3 made the database stale"
+82,release-build-fifth-hold,fc80db3,7_finish,14.2,0.0,6.4,0,0,7435.1,"make signoff THREADS=14 SIGNOFF_CORES=14 continuing the same build folder after pulling fc80db3: stamps through the ECO unchanged; hold stage 524 s: 9 split clock buffers in series removed (each ECO far-sink buffer sat ahead of a global-route split buffer at the same spot), no hold buffer, the 9 clock nets routed with the rest held in three rounds (9, 4, 2 nets), setup +13.8 ps and hold +7.2 ps in the flow's timer; finish 263 s; the whole sign-off run SIGNOFF PASS (28 passed; lock, frozen, antenna, rebuilt, levels, faults not applicable): setup +14.2 ps (func SS), hold +6.5 ps (func FF) and +6.4 ps (shift FF), clock-pin slew 50.2 ps at TT, clk_pix port skew 36.0 ps at SS, IR 1.13% VDD and 0.95% VSS, 0 drc, 0 router violations, LVS pass, 51,683 cells, 287,399 um of wire, record within 2%; own checks: scan flush of all eight chains, four-state check, SLVT 3.4%, root gate enable +280.6 ps, clk_reg 199.4 and 22.1 ps, power 22.74 mW full load, idle 4.7%, half rate 52.9%, static spatial 9.6%, gated 99.5% (estimates but the gated share), and the four bad-input runs rejected as they must; clk_pix insertion 364.9 ps and skew 113.1 ps missed (pending), so make exited 2"
+83,release-run-first,fca0631,signoff,14.2,,6.4,,0,,"signoff run signoff/blanding_tnr.toml --release -j 8 from the main checkout on run 82's build: SIGNOFF PASS, release bars applied, 29 checks passed (lock compared), frozen, antenna, rebuilt, levels and faults not applicable, 16 min 36 s; while it ran, a make views THREADS=4 in the build's clone re-ran synthesis (the stamps include the thread count; its netlist had the same sha256 as the sign-off input) and began the floorplan stage before it was stopped, and a pkill of yosys processes was issued beside the run, so the release run was repeated as run 85; the stamps were restored with make floorplan THREADS=14 (synthesis and floorplan again, every later stage unchanged)"
+84,release-views,fc80db3,views,,,,,,,"make views, views-bad and picture THREADS=14 on run 82's database: VIEWS PASS with 49 items in fresh sessions (LEF, Liberty at WC, TC and BC, netlist and SDC of both modes, SPEF, GDS in KLayout with 145,075 placements equal to the DEF's components, the model's cases); the block's Liberty differs from flat timing by at most 2.9 ps at WC, 2.1 at TC and 1.7 at BC, all on m_white_tdata[2] clock to output; the truncated LEF was rejected (FAIL lef_read with ODB-0292); runs/layout_final.png redrawn"
+85,release-run,fca0631,signoff,14.2,,6.4,,0,,"signoff run signoff/blanding_tnr.toml --release -j 6 from the main checkout on run 82's build, undisturbed, beside a local .ci/run with an empty HOME in a fresh clone (passed in 9 min 45 s): SIGNOFF PASS under the release bars, 29 checks passed (lock compared against the locked limits), frozen, antenna, rebuilt, levels and faults not applicable, 22 min 4 s; the same figures as run 82"
