@@ -234,9 +234,10 @@ Known Misses
 
 The misses of this hand-off are listed in the README's table of targets and in ``signoff/pending``, each
 with its figure, its cause and the run that measured it. On the final database of release 1.0 (runs.csv
-run 82), which the whole sign-off run and the release run passed, they are the project's own targets for
-the ``clk_pix`` tree: 364.9 ps of insertion delay against 350 ps and 113.1 ps of skew against 80 ps. The
-Liberty views carry that insertion delay, so the SoC's tree balances to it.
+run 86, one uninterrupted ``make signoff`` from an empty build folder), which the whole sign-off run and
+the release run (run 87) passed, they are the project's own targets for the ``clk_pix`` tree: 364.9 ps
+of insertion delay against 350 ps and 113.1 ps of skew against 80 ps. The Liberty views carry that
+insertion delay, so the SoC's tree balances to it.
 
 
 ==================

@@ -911,12 +911,13 @@ horizontal blanking is 30 cycles, and the gate closes for only the part left aft
 4,000 it closes for most of 160 cycles. The power report states the gate-closed share of a line in the
 run against that of the full-size line.
 
-The measured figures come from the final database of release 1.0 with its SPEF (runs.csv run 82,
-``make signoff`` at commit fc80db3, by ``scripts/power.sh``), and every one but the gated share rests on the
-abstract SRAM model, so they are estimates. The table gives them against the targets.
+The measured figures come from the final database of release 1.0 with its SPEF (runs.csv run 86, the
+uninterrupted ``make signoff`` at commit e3fb394, whose design and flow are those of fc80db3, by
+``scripts/power.sh``; run 82, the earlier build of the same flow, gave the same figures), and every one but
+the gated share rests on the abstract SRAM model, so they are estimates. The table gives them against the targets.
 
 =========================  ===========================  ==========================
-Target                     Limit                        Measured (run 82)
+Target                     Limit                        Measured (run 86)
 =========================  ===========================  ==========================
 Full load                  recorded                     22.74 mW standard cells
 Idle                       15% of full load             4.7% (1.07 mW)

@@ -159,8 +159,8 @@ neighbour reroute, and its result must be judged; the stage-gate enable
 (-1.4 ps in the ECO's timer), the port-register skew, three slew pins
 and the pixel tree's skew stay open in signoff/pending with their causes.
 
-Release 1.0 build (runs 80 to 85)
-=================================
+First build of the release flow (runs 80 to 85)
+===============================================
 
 7. Build
 --------
@@ -232,8 +232,8 @@ each bad-input run failed as it must. ``clk_pix`` missed its insertion
 in signoff/pending, so ``make signoff`` exited with an error.
 
 ``make views`` (run 84) read every view back in fresh sessions: VIEWS
-PASS with 49 items; the block's Liberty differs from flat timing by at
-most 2.9 ps at WC, 2.1 ps at TC and 1.7 ps at BC, all on
+PASS with 49 items (48, section 13); the block's Liberty differs from
+flat timing by at most 2.9 ps at WC, 2.1 ps at TC and 1.7 ps at BC, all on
 ``m_white_tdata[2]`` clock to output. ``make views-bad`` rejected the
 truncated LEF, and ``make picture`` redrew runs/layout_final.png.
 
@@ -243,3 +243,103 @@ truncated LEF, and ``make picture`` redrew runs/layout_final.png.
 The ``clk_pix`` insertion and skew targets (signoff/pending). The build
 took three invocations on one folder rather than one uninterrupted run.
 The hold stage's fallback to a whole-die route has not been exercised.
+
+Release 1.0: one uninterrupted clean build (runs 86 to 88)
+==========================================================
+
+11. Build
+---------
+
+``make signoff THREADS=14 SIGNOFF_CORES=14`` ran once, start to end, in a
+fresh clone of commit e3fb394 with an empty build folder (runs.csv run
+86). The design, constraints and flow of that commit are those of commit
+fc80db3, the last that runs 80 to 82 built. The host was about a fifth
+slower than run 80's (the router took 54 min 14 s for run 80's 44 min
+36 s). The whole invocation took 10,240 s (2 h 50 min 40 s) with a peak of
+26.7 GB:
+
+============================  =========  =============================================
+Stage                         Time       Result
+============================  =========  =============================================
+Synthesis                     24 s       34,661 cells (sign-off's count)
+Floorplan, grid               85 s
+Placement                     152 s
+Clock tree                    210 s
+Global route                  260 s      51,671 cells, no overflow
+Detailed route                3,464 s    9,861, 1,010, 446, 10 and 0 violations after
+                                         passes 0 to 4
+ECO                           3,658 s    61 nets changed, whole-die reroute to 0
+                                         violations in 54 min 40 s
+Hold stage                    590 s      9 nets in three rounds (9, 4, 2), setup
+                                         +13.8 ps, hold +7.2 ps in the flow's timer
+Finish                        317 s      GDS, views, SPEF
+Sign-off and own checks       1,480 s    see sections 12 and 13
+============================  =========  =============================================
+
+The stages repeated the earlier build exactly. The synthesized netlist
+and the databases of the clock tree, global route, detailed route, ECO,
+hold and finish stages have the same sha256 as those of runs 80 to 82;
+the final SPEF differs only in its ``*DATE`` line, and the GDS only in the
+time stamps of its 149 library and structure records (a record-by-record
+comparison; no geometry record differs). The Liberty, LEF, netlist and SDC
+views that the finish stage writes are byte-identical to run 82's.
+
+12. Sign-off and release runs
+-----------------------------
+
+The whole sign-off run inside run 86's ``make signoff`` ended::
+
+    SIGNOFF PASS blanding_tnr: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Every figure and item text of its report.json equals run 82's; only the
+check times, the RTL simulation's time, the build folder's path in two
+texts and the GDS's sha256 (its time stamps, section 11) differ. The release run from the main
+checkout with the build folder linked to run 86's (``signoff run
+signoff/blanding_tnr.toml --release --out build/signoff/release``, run 87,
+772 s, nothing else running beside it) ended::
+
+    SIGNOFF PASS blanding_tnr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with ``lock`` comparing the locked limits, and its report equals run 85's
+in the same way. The main figures are those of section 8: setup +14.2 ps
+(func, SS) and +615.5 ps (shift, SS); hold +6.5 ps (func, FF) and +6.4 ps
+(shift, FF); clock-pin slew at most 50.2 ps at TT; clk_pix port-register
+skew 36.0 ps at SS against 46.3 ps; static IR drop 1.13% on VDD and 0.95%
+on VSS; 0 router violations, 0 of 53,313 nets open, LVS pass, 0 drc
+errors on 258 rules; 51,683 cells, 287,399 um of wire and 455,535 vias.
+
+13. The project's checks and views
+----------------------------------
+
+The checks of run 86 on its final database with its SPEF gave run 82's
+figures: scan flush through all eight chains (1,138 to 1,190 flops), the
+four-state check, the SLVT share (3.4%), the root gate's enable slack
+(+280.6 ps), clk_reg (199.4 ps insertion, 22.1 ps skew) and the four power
+targets (full load 22.74 mW; idle 4.7%, half rate 52.9%, static spatial
+9.6%, gated flops 99.5%; all but the gated share estimates on the abstract
+SRAM model) passed, and the bad-input runs of the scan flush, the
+four-state check, the physical report and the power check each failed as
+they must. ``clk_pix`` missed its insertion (364.9 ps against 350) and
+skew (113.1 ps against 80) targets, which stand in signoff/pending, so
+``make signoff`` exited with status 2.
+
+``make views THREADS=14`` in run 86's clone (run 88) found every stage's
+stamp unchanged and read every view back in fresh sessions: VIEWS PASS
+with 48 items passed (section 9 gave 49 for run 84, whose log has the same
+48 PASS lines). The block's Liberty differs from flat timing by at most
+2.9 ps at WC, 2.1 ps at TC and 1.7 ps at BC, all on ``m_white_tdata[2]``
+clock to output, as in run 84. The views are written one corner a session
+and without the SDC's port drivers and loads (flow/liberty.tcl), and the
+fast view's clock-to-output (301.0 ps at BC against 475.4 ps at WC) shows
+that it carries the fast corner's delays. ``make views-bad`` rejected the
+truncated LEF (``lef_read`` failed with ODB-0292), and ``make picture``
+redrew runs/layout_final.png byte for byte.
+
+14. What stays open
+-------------------
+
+The ``clk_pix`` insertion and skew targets (signoff/pending), after four
+attempts. The hold stage's fallback to a whole-die route has not been
+exercised: in run 86, as in run 82, its third round left no marker. The
+ECO's far-sink step still takes a split buffer's input for a far sink,
+which the hold stage mends by merging the pair.

@@ -84,3 +84,6 @@ run,id,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,note
 83,release-run-first,fca0631,signoff,14.2,,6.4,,0,,"signoff run signoff/blanding_tnr.toml --release -j 8 from the main checkout on run 82's build: SIGNOFF PASS, release bars applied, 29 checks passed (lock compared), frozen, antenna, rebuilt, levels and faults not applicable, 16 min 36 s; while it ran, a make views THREADS=4 in the build's clone re-ran synthesis (the stamps include the thread count; its netlist had the same sha256 as the sign-off input) and began the floorplan stage before it was stopped, and a pkill of yosys processes was issued beside the run, so the release run was repeated as run 85; the stamps were restored with make floorplan THREADS=14 (synthesis and floorplan again, every later stage unchanged)"
 84,release-views,fc80db3,views,,,,,,,"make views, views-bad and picture THREADS=14 on run 82's database: VIEWS PASS with 49 items in fresh sessions (LEF, Liberty at WC, TC and BC, netlist and SDC of both modes, SPEF, GDS in KLayout with 145,075 placements equal to the DEF's components, the model's cases); the block's Liberty differs from flat timing by at most 2.9 ps at WC, 2.1 at TC and 1.7 at BC, all on m_white_tdata[2] clock to output; the truncated LEF was rejected (FAIL lef_read with ODB-0292); runs/layout_final.png redrawn"
 85,release-run,fca0631,signoff,14.2,,6.4,,0,,"signoff run signoff/blanding_tnr.toml --release -j 6 from the main checkout on run 82's build, undisturbed, beside a local .ci/run with an empty HOME in a fresh clone (passed in 9 min 45 s): SIGNOFF PASS under the release bars, 29 checks passed (lock compared against the locked limits), frozen, antenna, rebuilt, levels and faults not applicable, 22 min 4 s; the same figures as run 82"
+86,release-build-clean,e3fb394,7_finish,14.2,0.0,6.4,0,0,7435.1,"make signoff THREADS=14 SIGNOFF_CORES=14 in a fresh clone of e3fb394 (flow and design of fc80db3) with an empty build folder, one uninterrupted invocation, 10,240 s wall (2 h 50 min 40 s, peak 26.7 GB) on a host about a fifth slower than run 80's: synthesis 24 s, floorplan 14 s, grid 71 s, placement 152 s, clock tree 210 s, global route 260 s (51,671 cells, no overflow), route stage 3,464 s (router 54 min 14 s, 9,861, 1,010, 446, 10 and 0 violations after passes 0 to 4, peak 25.3 GB), ECO 3,658 s (61 nets changed, whole-die reroute 54 min 40 s to 0 violations, peak 26.1 GB), hold stage 590 s (9 nets in three rounds of 9, 4 and 2; setup +13.8 ps, hold +7.2 ps in the flow's timer), finish 317 s; the netlist and the databases of the clock tree, global route, route, ECO and finish stages are byte-identical to run 80 to 82's, the SPEF differs only in its date line and the GDS only in the time stamps of 149 library and structure records, and the Liberty, LEF, netlist and SDC views of the finish stage are byte-identical; the whole sign-off run SIGNOFF PASS (28 passed; lock, frozen, antenna, rebuilt, levels, faults not applicable) with every figure of report.json but the RTL simulation time equal to run 82's (setup +14.2 ps func SS, hold +6.5 ps func FF and +6.4 ps shift FF, clock-pin slew 50.2 ps, clk_pix port skew 36.0 ps, IR 1.13% and 0.95%, 0 drc, LVS pass, record within 2%) and only the check times longer; own checks as run 82: scan flush of all eight chains, four-state check, SLVT 3.4%, root gate enable +280.6 ps, clk_reg 199.4 and 22.1 ps, power 22.74 mW, idle 4.7%, half rate 52.9%, static spatial 9.6%, gated 99.5%, the four bad-input runs rejected; clk_pix insertion 364.9 ps and skew 113.1 ps missed (pending), so make exited 2"
+87,release-run-clean,e3fb394,signoff,14.2,,6.4,,0,,"signoff run signoff/blanding_tnr.toml --release --out build/signoff/release from the main checkout (build linked to run 86's folder), undisturbed: SIGNOFF PASS under the release bars, 29 checks passed (lock compared against the locked limits), frozen, antenna, rebuilt, levels and faults not applicable, 772 s; every item of report.json equal to run 85's but the check times, the RTL simulation time, the build path in two texts and the GDS's sha256 (time stamps only, run 86)"
+88,release-views-clean,e3fb394,views,,,,,,,"make views, views-bad and picture THREADS=14 in run 86's clone on its database (every stage's stamp unchanged), 377 s in all: VIEWS PASS with 48 items passed in fresh sessions (11 views present; LEF, Liberty at WC, TC and BC, netlist and SDC of both modes, SPEF, GDS in KLayout with 145,075 placements equal to the DEF's components, the model's cases, 388 Liberty arcs timed flat at each corner); the block's Liberty differs from flat timing by at most 2.9 ps at WC, 2.1 at TC and 1.7 at BC, all on m_white_tdata[2] clock to output, as run 84; views-bad rejected the truncated LEF (FAIL lef_read with ODB-0292, FAIL lef_macro); make picture redrew runs/layout_final.png byte for byte; run 84's record gave 49 items, where its log has 48 PASS lines as this run's"

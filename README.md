@@ -11,34 +11,31 @@ doc/interface.rst, the integration notes doc/integration.rst and the design revi
 
 ![Final layout: macros, cells by unit and the clk_pix tree](runs/layout_final.png)
 
-The picture is the final database of run 82 (`make signoff` at commit fc80db3, the build of release 1.0),
-drawn by `make picture` (scripts/layout_final.py, run 84): the six line-buffer macros, the standard cells
+The picture is the final database of run 86 (`make signoff` at commit e3fb394, the uninterrupted clean build
+of release 1.0, whose database is byte-identical to run 82's), drawn by `make picture` (scripts/layout_final.py,
+run 88): the six line-buffer macros, the standard cells
 coloured by the unit that holds them, and the `clk_pix` tree from its buffers and gates to their loads. The
 placed database with its clock tree of an earlier build is runs/layout_cts.png (drawn by the same scripts),
 and the placed picture of run 9 is runs/layout_place.png.
 
-**Sign-off status.** The final database comes from one build folder that started empty: run 80 (`make
-signoff THREADS=14 SIGNOFF_CORES=14` in a fresh clone of commit 21460cf) built synthesis through the detailed
-route and stopped in the ECO's held-wire rounds; run 81 continued it at commit 70abeba, whose ECO routes the
-whole die again, and run 82 at commit fc80db3, whose hold stage merges split clock buffers in series. Those
-commits changed only inputs of the ECO and hold stages, so the stamps of synthesis through the route matched
-and only the later stages ran; the stages up to the route repeated run 77's figures exactly (runs/eco-closure.rst,
-sections 15 and 16). Run 82's whole sign-off run (the `signoff run` inside `make signoff`) ended
-**SIGNOFF PASS** (28 checks passed; lock, frozen, antenna, rebuilt, levels and faults not applicable: the
-build's clone has no locked limits beside it, the configuration freezes nothing and lists no fault, and the
-kit has no antenna rules), with the record check within 2% of runs/signoff.csv. `make signoff` itself exits
-with an error because the project's own `clk_pix` targets below are missed (signoff/pending).
-The release run on the same build (run 85, `signoff run signoff/blanding_tnr.toml --release` from this
-checkout, where `lock` compares the locked limits) ended **SIGNOFF PASS** under the release bars (29 checks
-passed, `lock` among them; frozen, antenna, rebuilt, levels and faults not applicable), in 22 min 4 s.
+**Sign-off status.** Release 1.0 is signed off. Run 86 was one uninterrupted `make signoff THREADS=14
+SIGNOFF_CORES=14` in a fresh clone of commit e3fb394 with an empty build folder: every stage from synthesis to
+GDS, the ECO and the hold stage included, in 2 h 50 min 40 s (runs/release-build.rst, section 11). Its whole
+sign-off run ended **SIGNOFF PASS** (28 checks passed; lock, frozen, antenna, rebuilt, levels and faults not
+applicable: the build's clone has no locked limits beside it, the configuration freezes nothing and lists no
+fault, and the kit has no antenna rules), with the record check within 2% of runs/signoff.csv. `make signoff`
+itself exits with an error because the project's own `clk_pix` targets below are missed (signoff/pending).
+The release run on that build (run 87, `signoff run signoff/blanding_tnr.toml --release` from this checkout,
+where `lock` compares the locked limits) ended **SIGNOFF PASS** under the release bars (29 checks passed,
+`lock` among them; frozen, antenna, rebuilt, levels and faults not applicable). Run 86 repeated the earlier
+build of the same flow (runs 80 to 82, three invocations on one folder) exactly: its netlist and stage
+databases have the same sha256, and every figure of its sign-off report but the RTL simulation's time is the same.
 
 What is open (runs/eco-closure.rst, sections 13 to 16):
 
 - The project's own clock-tree targets for `clk_pix` are missed: 364.9 ps insertion against 350 ps and
-  113.1 ps skew against 80 ps (scripts/physical.tcl on run 82's final database). Both stand in signoff/pending
+  113.1 ps skew against 80 ps (scripts/physical.tcl on run 86's final database). Both stand in signoff/pending
   after four attempts; sign-off's own clock checks (clock-pin slew, port-register skew) pass.
-- The final database was built in three invocations of `make signoff` on one build folder (runs 80 to 82), not
-  in one uninterrupted run; a single clean run of commit fc80db3 from an empty folder has not been made.
 - The ECO's far-sink step on the routed database takes a split buffer's input for a far sink; the hold stage
   now merges the resulting pairs, but the step itself is unchanged, since it is shared with the global-route
   stage and a change there costs a new route.
@@ -51,39 +48,39 @@ DR-22). The die outline is 255.366 x 171.720 um (43,851 um2), with a core of 251
 ## Targets and results
 
 The table gives each target of the specification against the latest measured figure, with the run that
-made it. Sign-off figures come from run 82 (`make signoff`, commit fc80db3; the whole `signoff run` on the
-final database), the project's own checks from the same run on the same database with its SPEF, and the
-views from run 84 (`make views`, commit fc80db3) on that database. Earlier figures in brackets name their runs.
+made it. Sign-off figures come from run 86 (`make signoff`, commit e3fb394, whose design and flow are those of
+fc80db3; the whole `signoff run` on the final database), the project's own checks from the same run on the same
+database with its SPEF, and the views from run 88 (`make views` on that build). Earlier figures in brackets name their runs.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| Throughput | 1 pixel a cycle | 1.0000 | sign-off bench, run 82 | met |
-| Latency past two line periods | at most 48 cycles, fixed | 24, same for every pixel | sign-off bench and goals, run 82 | met |
-| Output bit-exact against the model | every compared beat | all eleven runs pass | sign-off bench, run 82 | met |
-| Gate simulation, synthesized and final netlists | every run passes | 22 of 22 items | sign-off gatesim, run 82 | met |
-| Size | about 35,000 cells with scan (ceiling 70,000) | 34,661 synthesized, 51,683 placed with the flow's buffers | sign-off size and placement, run 82 | within the ceiling |
-| Line and branch coverage | at least 90% each | 100% of lines, 99.4% of branches | sign-off coverage, run 82 | met |
-| Mutants | 26 of 30, 14 of 20 in control | 100% and 100% | sign-off mutants, run 82 | met |
-| Setup, both modes, SS | no negative slack | +14.2 ps (func), +615.5 ps (shift); +17.5 ps on the routed database before the ECO | sign-off slack, run 82 | met |
-| Hold, both modes, SS and FF | no negative slack | +6.5 ps at FF (func), +6.4 ps at FF (shift), +34.6 ps at SS; -6.1 ps after the ECO's reroute, before the hold stage (run 81) | sign-off slack, run 82 | met |
-| Clock-pin slew at TT | at most 60 ps | 50.2 ps at most | sign-off clocks, run 82 | met |
-| Port-register skew, clk_pix | within 5% of the period (46.3 ps) | 36.0 ps at SS (55.6 ps in run 81, before the series split buffers were merged) | sign-off clocks, run 82 | met |
-| clk_pix insertion delay | at most 350 ps | 364.9 ps (372.4 ps on run 67's database) | scripts/physical.tcl, run 82 | missed, pending |
-| clk_pix skew | within 80 ps | 113.1 ps (enable flop and macros included; 121.0 ps on run 67's database) | scripts/physical.tcl, run 82 | missed, pending |
-| clk_reg insertion, skew | 350 ps, 80 ps | 199.4 ps, 22.1 ps | scripts/physical.tcl, run 82 | met |
-| Root gate enable slack | at least 0 | +280.6 ps | scripts/physical.tcl, run 82 | met |
-| SLVT share | under 32% of cells | 3.4% | scripts/physical.tcl, run 82 | met |
-| Static IR drop | within 2% per rail | VDD 1.13% (7.94 mV), VSS 0.95% (6.66 mV) | sign-off ir, run 82 | met |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | met (worst slew 301.5 ps against 320 ps at SS) | sign-off electrical, run 82 | met |
-| Router violations, opens, LVS | none | 0, 0 of 53,313 nets, LVS pass | sign-off routing and lvs, run 82 | met |
-| DRC | no error | 0 (258 rules of the deck ran; 58,672 markers of the deck's stock classes, which sign-off sets aside) | sign-off drc, run 82 | met |
-| Outline | die at most 43,851.5 um2 (sign-off goal) | 43,851 um2, 57.8% utilization after the flow's buffers | sign-off goals and placement, run 82 | met |
-| Full-load power | (figure) | 22.74 mW standard cells at TT (estimate); sign-off's total with the macros' model 36.62 mW | scripts/power.sh and sign-off power, run 82 | recorded |
-| Idle power | at most 15% of full load | 4.7% (1.07 mW, estimate) | scripts/power.sh, run 82 | met, estimate |
-| Half-rate power | at most 60% of full load | 52.9% (12.04 mW, estimate) | scripts/power.sh, run 82 | met, estimate |
-| Flops behind a clock gate | at least 95% | 99.5% (9,420 of 9,465) | scripts/power.sh, run 82 | met |
-| Static-scene spatial power | at most 20% of full motion | 9.6% (0.32 of 3.38 mW, estimate) | scripts/power.sh, run 82 | met, estimate |
-| Liberty against flat timing | (recorded) | at most 2.9 ps (WC), 2.1 (TC), 1.7 (BC), all on `m_white_tdata[2]` clock to output | make views, run 84 | recorded |
+| Throughput | 1 pixel a cycle | 1.0000 | sign-off bench, run 86 | met |
+| Latency past two line periods | at most 48 cycles, fixed | 24, same for every pixel | sign-off bench and goals, run 86 | met |
+| Output bit-exact against the model | every compared beat | all eleven runs pass | sign-off bench, run 86 | met |
+| Gate simulation, synthesized and final netlists | every run passes | 22 of 22 items | sign-off gatesim, run 86 | met |
+| Size | about 35,000 cells with scan (ceiling 70,000) | 34,661 synthesized, 51,683 placed with the flow's buffers | sign-off size and placement, run 86 | within the ceiling |
+| Line and branch coverage | at least 90% each | 100% of lines, 99.4% of branches | sign-off coverage, run 86 | met |
+| Mutants | 26 of 30, 14 of 20 in control | 100% and 100% | sign-off mutants, run 86 | met |
+| Setup, both modes, SS | no negative slack | +14.2 ps (func), +615.5 ps (shift); +17.5 ps on the routed database before the ECO | sign-off slack, run 86 | met |
+| Hold, both modes, SS and FF | no negative slack | +6.5 ps at FF (func), +6.4 ps at FF (shift), +34.6 ps at SS; -6.1 ps after the ECO's reroute, before the hold stage (run 81) | sign-off slack, run 86 | met |
+| Clock-pin slew at TT | at most 60 ps | 50.2 ps at most | sign-off clocks, run 86 | met |
+| Port-register skew, clk_pix | within 5% of the period (46.3 ps) | 36.0 ps at SS (55.6 ps in run 81, before the series split buffers were merged) | sign-off clocks, run 86 | met |
+| clk_pix insertion delay | at most 350 ps | 364.9 ps (372.4 ps on run 67's database) | scripts/physical.tcl, run 86 | missed, pending |
+| clk_pix skew | within 80 ps | 113.1 ps (enable flop and macros included; 121.0 ps on run 67's database) | scripts/physical.tcl, run 86 | missed, pending |
+| clk_reg insertion, skew | 350 ps, 80 ps | 199.4 ps, 22.1 ps | scripts/physical.tcl, run 86 | met |
+| Root gate enable slack | at least 0 | +280.6 ps | scripts/physical.tcl, run 86 | met |
+| SLVT share | under 32% of cells | 3.4% | scripts/physical.tcl, run 86 | met |
+| Static IR drop | within 2% per rail | VDD 1.13% (7.94 mV), VSS 0.95% (6.66 mV) | sign-off ir, run 86 | met |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | met (worst slew 301.5 ps against 320 ps at SS) | sign-off electrical, run 86 | met |
+| Router violations, opens, LVS | none | 0, 0 of 53,313 nets, LVS pass | sign-off routing and lvs, run 86 | met |
+| DRC | no error | 0 (258 rules of the deck ran; 58,672 markers of the deck's stock classes, which sign-off sets aside) | sign-off drc, run 86 | met |
+| Outline | die at most 43,851.5 um2 (sign-off goal) | 43,851 um2, 57.8% utilization after the flow's buffers | sign-off goals and placement, run 86 | met |
+| Full-load power | (figure) | 22.74 mW standard cells at TT (estimate); sign-off's total with the macros' model 36.62 mW | scripts/power.sh and sign-off power, run 86 | recorded |
+| Idle power | at most 15% of full load | 4.7% (1.07 mW, estimate) | scripts/power.sh, run 86 | met, estimate |
+| Half-rate power | at most 60% of full load | 52.9% (12.04 mW, estimate) | scripts/power.sh, run 86 | met, estimate |
+| Flops behind a clock gate | at least 95% | 99.5% (9,420 of 9,465) | scripts/power.sh, run 86 | met |
+| Static-scene spatial power | at most 20% of full motion | 9.6% (0.32 of 3.38 mW, estimate) | scripts/power.sh, run 86 | met, estimate |
+| Liberty against flat timing | (recorded) | at most 2.9 ps (WC), 2.1 (TC), 1.7 (BC), all on `m_white_tdata[2]` clock to output | make views, run 88 | recorded |
 
 The power figures are standard cells only at TT, from bench activity replayed on the routed netlist with its
 extracted SPEF (workload: the first power frame of the workload run, 56,250 cycles; idle: the 30,000 cycles
@@ -109,34 +106,38 @@ Closed:
   stage, which merges split clock buffers in series, repairs hold on the ECO's extraction and reroutes its
   few nets with every other wire held, in checked rounds that fall back to a whole-die route (run 82: 9
   nets in three rounds).
-- The whole sign-off run on run 82's final database: SIGNOFF PASS, with setup, hold in both modes at every
-  corner, clock-pin slew, port-register skew, IR, drc, lvs and routing met.
-- The project's own checks on run 82's final database with its SPEF: scan flush through all eight chains,
+- One uninterrupted clean `make signoff` of the release flow from an empty build folder (run 86, 2 h 50 min
+  40 s), which repeated the earlier build of runs 80 to 82 byte for byte.
+- The whole sign-off run on run 86's final database: SIGNOFF PASS, with setup, hold in both modes at every
+  corner, clock-pin slew, port-register skew, IR, drc, lvs and routing met; and the release run on the same
+  build, with the locked limits compared: SIGNOFF PASS (run 87).
+- The project's own checks on run 86's final database with its SPEF: scan flush through all eight chains,
   the four-state check, the SLVT share, clk_reg, the root gate's enable slack and the four power targets
-  pass, and each bad-input run fails as it must (run 82).
-- Hand-off views built by `make finish` and read back by `make views` on run 82's database: VIEWS PASS with
-  49 items (run 84), and `make views-bad` rejected a copy with a truncated LEF (run 84).
+  pass, and each bad-input run fails as it must (run 86).
+- Hand-off views built by `make finish` and read back by `make views` on run 86's database: VIEWS PASS with
+  48 items (run 88), and `make views-bad` rejected a copy with a truncated LEF (run 88).
 Open:
-- The `clk_pix` tree at 364.9 ps insertion and 113.1 ps skew against 350 and 80 ps (run 82; 372.4 and 121.0
+- The `clk_pix` tree at 364.9 ps insertion and 113.1 ps skew against 350 and 80 ps (run 86; 372.4 and 121.0
   ps on run 67's database, 357.2 and 116.1 ps before any far-sink buffer, run 42). The skew stays a miss
   after four attempts, in signoff/pending, and `make signoff` exits with an error for it.
-- The final database was built in three invocations of `make signoff` on one build folder (runs 80 to 82);
-  an uninterrupted clean run of the release commit from an empty folder has not been made.
 - The held-wire reroute is blind to corner spacing against the held wiring (the router's checker applies
   that rule only between ordinary nets; runs/corner-spacing-probe.tcl, run 80), so its rounds can grow
   instead of shrinking; the ECO therefore routes the whole die (about one route's time), and the hold stage
   falls back to that when its rounds leave markers. That fallback has not yet been exercised in a run.
 - The ECO's far-sink step takes a split buffer's input for a far sink (run 81); the hold stage merges the
   resulting pairs, but the step, shared with the global-route stage, is unchanged.
-- Finding 7 (a placement that follows the data flow) was not tried: global route uses 10.75% of the routing
+- A placement that follows the data flow (moderate density with regions or padding for the hot units) was
+  not tried: global route uses 10.75% of the routing
   resources with no overflow (run 40), so it cannot judge the change, and only a detailed route can.
 
 ## Release 1.0
 
 Release 1.0 is the commit at the top of main that carries this README. Its design, constraints and flow
 are those of commit fc80db3; the commits after it change only records, documents and signoff/pending's text.
-The build of the release is runs 80 to 82 (runs/release-build.rst, section 7, and runs/runs.csv), its sign-off
-run 82 and its release run run 85; the release's known misses are the `clk_pix` rows of signoff/pending.
+The build of the release is run 86, one uninterrupted `make signoff` in a fresh clone of commit e3fb394 with
+an empty build folder (runs/release-build.rst, sections 11 to 14, and runs/runs.csv); its sign-off run is
+the one inside run 86, its release run run 87 and its views run 88. The commits after e3fb394 change no
+input of any stage. The release's known misses are the `clk_pix` rows of signoff/pending.
 
 To rebuild it, from a fresh checkout with an empty build folder (a link to a folder under /var/cache):
 
@@ -146,7 +147,7 @@ To rebuild it, from a fresh checkout with an empty build folder (a link to a fol
 
 Use the same THREADS for every make call on one build folder: the stage stamps include it, so another
 count rebuilds every stage. The stages repeat exactly at fourteen threads (runs 77 and 80 gave the same
-route), and `make signoff` exits with an error while the `clk_pix` targets stay missed.
+route, and run 86 the same databases as runs 80 to 82), and `make signoff` exits with an error while the `clk_pix` targets stay missed.
 
 ## Using the repository
 
@@ -166,7 +167,7 @@ reroute's router-verdict check and its database check on bad inputs (`reroute-ch
 | `make views` | every hand-off view (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, the SDC of each mode, the model) read back in fresh sessions, and the Liberty compared with flat timing |
 | `make views-bad` | the read-back on a copy of the views with a truncated LEF, which must fail |
 | `make picture` | the final layout picture (build/blanding_tnr/layout_final.png) |
-| `make signoff` | every stage to GDS, then the whole `signoff run`, the project's checks and their bad-input runs (at fourteen threads on the host of runs 80 to 82: synthesis to global route 11 min, route 48 min, ECO with its whole-die reroute 62 min, hold stage 4 to 9 min, finish 4 min, sign-off run 13 min and the checks about 6 min; an earlier host took about 2.7 times as long) |
+| `make signoff` | every stage to GDS, then the whole `signoff run`, the project's checks and their bad-input runs (at fourteen threads, run 86: synthesis to global route 12 min, route 58 min, ECO with its whole-die reroute 61 min, hold stage 10 min, finish 5 min, sign-off run 15 min and the floorplan and project checks about 10 min, 2 h 51 min in all; the host of runs 80 to 82 was about a fifth faster, and an earlier host took about 2.7 times as long) |
 | `make checks`, `make checks-bad` | scan flush, four-state check, physical report and power, and their bad-input runs |
 
 Databases are saved after every stage in build/blanding_tnr. The build folder is meant to be a link to a
