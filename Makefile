@@ -108,7 +108,7 @@ place: pdn
 	$(call stage,3_place,$(STAMPS)/2_pdn $(COMMON) flow/place.tcl flow/scan.tcl $(FUNC_SDC),$(BUILD)/3_place.odb,$(OPENROAD) flow/place.tcl)
 
 cts: place
-	$(call stage,4_cts,$(STAMPS)/3_place $(COMMON) flow/cts.tcl $(FUNC_SDC),$(BUILD)/4_cts.odb,$(OPENROAD) flow/cts.tcl)
+	$(call stage,4_cts,$(STAMPS)/3_place $(COMMON) flow/cts.tcl flow/clock_structure.tcl $(FUNC_SDC),$(BUILD)/4_cts.odb,$(OPENROAD) flow/cts.tcl)
 
 grt: cts
 	$(call stage,5_1_grt,$(STAMPS)/4_cts $(COMMON) flow/grt.tcl flow/clock_procs.tcl $(FUNC_SDC),$(BUILD)/5_1_grt.odb,$(OPENROAD) flow/grt.tcl)

@@ -31,6 +31,9 @@ proc split_clock_leaves {span_um group_um far_um buffer} {
     set clocked 0
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
+      # A buffer's input is no sink: an earlier split buffer taken as one got
+      # a second split buffer in series ahead of it (runs.csv run 81).
+      if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} continue
       if {[[$iterm getMTerm] getName] eq "CLK"} { set clocked 1 }
       lassign [$iterm getAvgXY] found x y
       lappend sinks [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" [microns $x] [microns $y]]
@@ -129,7 +132,13 @@ proc buffer_ahead {pin buffer} {
 # the paths from its registers keep setup_ps and the hold of its enable and
 # its registers keeps hold_ps; the hold repair that follows mends what a
 # buffer takes from hold.
-proc delay_late_gate_enables {margin_ps setup_ps hold_ps buffer} {
+proc delay_late_gate_enables {margin_ps setup_ps hold_ps room_ps buffer} {
+  set latest [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set clock [get_full_name [get_property $pin clocks]]
+    set arrival [get_property $pin arrival_max_rise]
+    if {![dict exists $latest $clock] || $arrival > [dict get $latest $clock]} { dict set latest $clock $arrival }
+  }
   set inserted 0
   foreach inst [get_cells -filter "ref_name =~ ICG*"] {
     set name [get_full_name $inst]
@@ -137,6 +146,16 @@ proc delay_late_gate_enables {margin_ps setup_ps hold_ps buffer} {
     for {set round 0} {$round < 3} {incr round} {
       set slack [worst_slack -to $enable -path_delay max]
       if {$slack >= $margin_ps} break
+      # A buffer must not take the gate's registers past the clock's latest
+      # arrival less room_ps, which would widen the skew.
+      set sinks [tree_sinks [get_pins $name/GCLK]]
+      set clock [get_full_name [get_property [lindex $sinks 0] clocks]]
+      set late [tcl::mathfunc::max {*}[lmap pin $sinks {get_property $pin arrival_max_rise}]]
+      if {$late + $room_ps > [dict get $latest $clock]} {
+        puts [format "eco: gate %s enable %.1f ps, left: its registers arrive at %.1f ps, within %.1f ps of the latest" \
+          $name $slack $late $room_ps]
+        break
+      }
       set cells [get_cells -of_objects [tree_sinks [get_pins $name/GCLK]]]
       set from [worst_slack -from $cells -path_delay max]
       set hold [expr {min([worst_slack -to $cells -path_delay min], [worst_slack -to $enable -path_delay min])}]

@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source [file join [file dirname [info script]] platform.tcl]
+source [file join [file dirname [info script]] clock_structure.tcl]
 
 read_db [file join $::env(BUILD) 3_place.odb]
 platform_settings
@@ -65,6 +66,22 @@ foreach {line orientation} $plan(macro_row) {
   lassign [pin_centre $clock] x y
   set side [expr {$orientation eq "MY" ? 1 : -1}]
   move_gate $gate [expr {$x + $side * [dbu [expr {$plan(macro_halo) + 1.0}]]}] $y
+}
+
+# Each gate is cloned so that it drives one compact group of flops, and the
+# flops with no gate of their own get a matched stage. The tree builder then
+# works only on the three root nets, so every register sits behind the same
+# number of cells.
+foreach iterm [$root_net getITerms] {
+  if {[string match clk_pix_free_root* [[$iterm getInst] getName]]} { set free_root [$iterm getInst] }
+}
+set tree_nets [list [[$root_gate findITerm GCLK] getNet] [[$free_root findITerm Y] getNet] \
+  [[[block] findBTerm clk_reg] getNet]]
+set gates [gates_on $tree_nets]
+set clones [clone_gates $gates $plan(gate_group_sinks) $plan(gate_group_span)]
+puts "gate clones: $clones of [llength $gates] gates"
+foreach net $tree_nets {
+  puts "matched stages on [$net getName]: [stage_flops [$net getName] $plan(stage_buffer) $plan(gate_group_sinks) $plan(gate_group_span)]"
 }
 
 # Every other gate stands at the centre of its sinks, which shortens the
@@ -153,23 +170,22 @@ foreach inst $anchored { $inst setPlacementStatus FIRM }
 set_wire_rc -clock -layer $plan(clock_wire_layer)
 estimate_parasitics -placement
 
-clock_tree_synthesis -root_buf $plan(clock_root) -buf_list $plan(clock_buffers) \
+clock_tree_synthesis -clk_nets [join [lmap net $tree_nets {$net getName}]] \
+  -root_buf $plan(clock_root) -buf_list $plan(clock_buffers) \
   -sink_clustering_enable -sink_clustering_max_diameter $plan(clock_cluster_diameter) -repair_clock_nets \
   -dont_use_dummy_load
 set_propagated_clock [all_clocks]
-
-# The builder buffers the pin's net although its two loads, the root gate and
-# the free root buffer, stand at the pin; those levels (about 55 ps) go.
-for {set level 0} {$level < 4} {incr level} {
-  set names {}
-  foreach iterm [[[[block] findBTerm clk_pix] getNet] getITerms] {
-    set name [[$iterm getInst] getName]
-    if {[string match clkbuf_* $name] || [string match delaybuf_* $name]} { lappend names $name }
-  }
-  if {[llength $names] == 0} break
-  puts "pin net buffers removed: $names"
-  remove_buffers {*}$names
+foreach net $tree_nets {
+  puts "leaf buffers added on [$net getName]: [match_leaves [$net getName] $plan(leaf_buffer) $plan(gate_group_sinks) $plan(clock_cluster_diameter)]"
 }
+puts "slow leaf buffers resized: [upsize_slow_leaves $plan(leaf_delay_most_ps) $plan(leaf_buffer_large)]"
+puts "macro gates a stage up: [lift_macro_gates]"
+
+# The free clock has fewer sinks than the gated side, so its tree is
+# shallower; its root gets buffer stages at the pin until the middles of the
+# two sides' arrival ranges are within half a stage.
+set matched [match_roots $root_gate $free_root $plan(clock_root) $plan(root_match_ps) $plan(root_match_most)]
+puts "root stages added: $matched"
 
 # Tree cells keep a site free on each side. Abutting clock buffers were the
 # costliest pins of the detailed route (runs/route-runtime.rst).
@@ -198,7 +214,9 @@ estimate_parasitics -placement
 # ------------------------------------------------------------------------------
 
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin $plan(hold_margin_ps)
+# The scan shift paths need a hold buffer each, more than the default
+# limit of a fifth of the instances (runs/clock-structure.rst).
+repair_timing -hold -hold_margin $plan(hold_margin_ps) -max_buffer_percent $plan(hold_buffer_percent)
 detailed_placement
 check_placement -verbose
 global_connect

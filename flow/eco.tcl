@@ -61,7 +61,7 @@ report_check_types -max_slew -max_capacitance -violators
 # database no longer has (RSZ-0074), so setup is mended by sizing alone.
 repair_timing -setup -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal \
   -skip_pin_swap -skip_last_gasp
-set delayed [delay_late_gate_enables 5 40 10 BUFx2_ASAP7_75t_L]
+set delayed [delay_late_gate_enables 5 40 10 35 BUFx2_ASAP7_75t_L]
 puts "eco: $delayed clock buffers ahead of late-enabled gates"
 # The parasitics are extracted here, but the whole die is routed again after
 # this repair, which moves every net's parasitics: 15 ps of margin leaves

@@ -75,12 +75,14 @@ repair_design
 report_check_types -max_slew -max_capacitance -violators
 repair_timing -setup -repair_tns 100
 global_route -start_incremental
-set delayed [delay_late_gate_enables 5 40 10 BUFx2_ASAP7_75t_L]
+set delayed [delay_late_gate_enables 5 40 10 35 BUFx2_ASAP7_75t_L]
 puts "grt: $delayed clock buffers ahead of late-enabled gates"
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin $plan(hold_margin_ps)
+# The scan shift paths need a hold buffer each, more than the default
+# limit of a fifth of the instances (runs/clock-structure.rst).
+repair_timing -hold -hold_margin $plan(hold_margin_ps) -max_buffer_percent $plan(hold_buffer_percent)
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental

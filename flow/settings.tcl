@@ -93,10 +93,19 @@ set plan(gate_sizes)       {3 x1 8 x2 1000000 x3}
 # slew and a slow first buffer (runs/cts-closure.rst).
 set plan(root_gate)        ICGx5
 set plan(clock_cluster_diameter) 20  ;# um, leaf clusters
+set plan(gate_group_sinks)  16         ;# flops a gate or matched stage drives
+set plan(gate_group_span)   20         ;# um, width plus height of its group
+set plan(stage_buffer)      BUFx4f_ASAP7_75t_SL
+set plan(leaf_buffer)       BUFx8_ASAP7_75t_SL   ;# the tree's own sink buffer
+set plan(leaf_buffer_large) BUFx12_ASAP7_75t_SL
+set plan(leaf_delay_most_ps) 50         ;# SS, placement parasitics
+set plan(root_match_ps)     13         ;# half a root stage
+set plan(root_match_most)   6
 set plan(clock_wire_layer) M5
 set plan(skew_ps)          80
 set plan(insertion_ps)     350
 set plan(hold_margin_ps)   25
+set plan(hold_buffer_percent) 40       ;# of the instances, per repair
 set plan(macro_legal_reach) 80         ;# um, more than half a macro's height
 
 # ------------------------------------------------------------------------------

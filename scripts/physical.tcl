@@ -20,7 +20,7 @@ foreach name {PHYSICAL_DATABASE FUNC_SDC WC_NLDM_LIB_FILES MACRO_LIB PLATFORM_DI
 }
 set database $::env(PHYSICAL_DATABASE)
 set spef [expr {[info exists ::env(PHYSICAL_SPEF)] ? $::env(PHYSICAL_SPEF) : ""}]
-foreach file [concat $database $::env(FUNC_SDC) $::env(WC_NLDM_LIB_FILES) $::env(MACRO_LIB) $spef] {
+foreach file [concat $database $::env(FUNC_SDC) $::env(WC_NLDM_LIB_FILES) $::env(MACRO_LIB) [lsearch -all -inline -not $spef global]] {
   if {![file exists $file]} { fail "missing file $file" }
 }
 
@@ -41,7 +41,17 @@ foreach sdc $::env(FUNC_SDC) { read_sdc $sdc }
 set_propagated_clock [all_clocks]
 
 source $::env(PLATFORM_DIR)/setRC.tcl
-if {$spef ne ""} {
+if {$spef eq "global"} {
+  source flow/settings.tcl
+  set_wire_rc -clock -layer $plan(clock_wire_layer)
+  set_routing_layers -signal [join $plan(signal_layers) -] -clock [join $plan(clock_layers) -]
+  set_global_routing_layer_adjustment [join $plan(signal_layers) -] 0.25
+  set_global_routing_layer_adjustment M2 $plan(grt_adjust_m2)
+  set_global_routing_layer_adjustment M3 $plan(grt_adjust_m3)
+  global_route -congestion_iterations 50
+  estimate_parasitics -global_routing
+  puts "parasitics: global route estimate, clock wires on $plan(clock_wire_layer)"
+} elseif {$spef ne ""} {
   read_spef $spef
   puts "parasitics: $spef"
 } else {
