@@ -815,33 +815,53 @@ The pixel tree is built after the macro gates are placed in the channels. Skew m
 insertion delay at most 350 ps at SS. SLVT cells must stay under 32% of cells, and LVT is free. The tree's
 buffers are SLVT, because the deepest branch of the sized tree in LVT alone was about 380 ps.
 
-The flow builds the tree in this order. The root gate stands at the clock pin, and every other free-clock
-sink hangs from one ``BUFx16f`` beside it, so that the free side is balanced against the gated side below
-the root gate. Each macro gate stands in its channel beside the macro's clock pin, and every other gate
-at the centre of its sinks. The builder clusters leaves within 20 um, estimates clock wires on M5, and
-adds no dummy loads. The buffers that it puts on the pin's own net are removed, and each tree cell keeps
-one free site on each side through the legalization, because abutting clock buffers were the costliest
-pins of the detailed route (runs/route-runtime.rst). The trials behind these choices are in
+The flow builds the trees in this order. The root gate stands at the clock pin, and every other free-clock
+sink hangs from one ``BUFx16f`` beside it. Each macro gate stands in its channel beside the macro's clock
+pin. Every other gate of ``clk_pix`` and ``clk_reg`` is cloned, so that each copy drives one group of at
+most 16 flops within 20 um (width plus height) from the group's centre, on the gate's own enable and test
+enable. Flops with no gate of their own get a ``BUFx4f`` per such group, a stage that matches a gate.
+Gates are then sized by the clock pins that they drive. The tree builder works only on the three root
+nets (the root gate's output, the free clock and ``clk_reg``), with gates and matched stages as its
+sinks, leaves clustered within 20 um, clock wires estimated on M5 and no dummy loads. So every flop sits
+behind one gate or matched stage that drives it directly, and behind the same number of tree buffers.
+After the builder:
+
+1. A sink that the builder hung on a branch buffer gets a leaf buffer of its own (``BUFx8``).
+2. A leaf buffer slower than 50 ps at SS becomes a ``BUFx12``.
+3. Each macro gate moves to its leaf buffer's input, a stage up. The macros hold their write data 50 ps
+   after the clock at FF, and behind a leaf the white line macro's clock came 38.9 ps after its
+   write-data registers.
+4. The free clock's tree has 192 sinks against 664 on the gated side and is a level shallower, so its
+   root gets ``BUFx12`` stages at the pin until the middles of the two sides' arrival ranges at SS are
+   within 13 ps (four stages on release 1.1).
+
+Each tree cell keeps one free site on each side through the legalization, because abutting clock
+buffers were the costliest pins of the detailed route (runs/route-runtime.rst). The diagnosis and the
+three attempts behind this structure are in runs/clock-structure.rst, the earlier trials in
 runs/cts-closure.rst.
 
 Hold repair
 -----------
 
 Hold is repaired after the tree on placement parasitics with a 25 ps margin, and again after the global
-route, on its parasitics with the same margin, which covers the change to routed wires. The global-route
+route, on its parasitics with the same margin, which covers the change to routed wires. Each repair may
+add buffers up to 40% of the instances, because the scan shift paths need about one each and the
+default limit of a fifth stopped the tree stage. The global-route
 stage first takes the clock steps that need no routed wires (commit 1e8575f; until then the ECO took them
 on the routed database and rerouted the whole die, runs/eco-closure.rst, section 14):
 
 1. Each group of clock sinks that lies more than 40 um from its leaf buffer gets a buffer of its own,
-   because such groups slewed up to 220 ps at TT.
+   because such groups slewed up to 220 ps at TT. A buffer's input is not a sink, so the step never puts
+   a second buffer in series ahead of one that it added before.
 2. A clock leaf whose port registers arrive more than 30 ps before the clock's mean arrival at SS, and
    none of whose sinks arrives after the mean, gets a buffer ahead of its leaf buffer, up to three, until
    its earliest sink is within 25 ps. The raw input registers hang on a short branch behind their stage
    gate and arrived 52.4 ps early against the 46.3 ps port window (5% of the period).
 3. ``repair_design`` mends slew and capacitance limits, and ``repair_timing`` setup.
 4. A clock gate whose enable still misses setup by 5 ps of margin gets a buffer ahead of its clock pin
-   (useful skew), up to three, but only while the paths from its registers keep 40 ps of setup slack and
-   its enable and registers 10 ps of hold slack; the hold repair mends what the buffer takes from hold. On
+   (useful skew), up to three, but only while the paths from its registers keep 40 ps of setup slack,
+   its enable and registers 10 ps of hold slack, and its registers arrive at least 35 ps before the
+   clock's latest sink; the hold repair mends what the buffer takes from hold. On
    the routed database the stage gate of the white line buffer's gather address, whose enable comes from
    ``span_first`` late in the cycle, was the one such gate (-1.4 ps); on global-route parasitics nine
    gates took a buffer (runs.csv run 76).

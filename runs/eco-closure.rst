@@ -737,3 +737,40 @@ Run 82 continued the same build folder at fc80db3, and only the hold stage
 and later stages ran. The hold stage removed the nine series buffers and
 routed their 9 clock nets with the rest held in three rounds (9, 4 and 2
 nets; 524 s), to setup +13.8 ps and hold +7.2 ps.
+
+17. The hold stage's whole-die fallback (run 93)
+-----------------------------------------------
+
+The hold stage falls back to a whole-die route when markers remain after
+its four held-wire rounds (``flow/reroute.sh``). Run 93 forced that branch
+on a scratch copy of run 86's hold-stage edit, with its two listed nets
+(``_08962_`` and ``net4640``). ``runs/fallback-plant.tcl`` added an M1
+segment to each of four held nets over an output pin stub of the next net,
+as a chain, because a round frees both nets of a marker and a single plant
+would be gone after one round. The stage's own script then ran unchanged at
+eight threads:
+
+====  =====  =====  ==============================  ==================
+Round Nets   Tiles  Markers on the round's nets     Short
+====  =====  =====  ==============================  ==================
+1     2      2      1 of 36                         net4640, net6902
+2     2      2      1 of 35                         net6902, net15641
+3     2      1      1 of 34                         net15641, net15642
+4     2      1      1 of 33                         net7058, net15642
+====  =====  =====  ==============================  ==================
+
+After round 4 the script logged ``markers remain on 2 nets after 4
+rounds; the whole die is routed again``. The whole-die route removed the
+wires of 53,258 nets and ended with no violation after seven passes
+(9,698, 896, 466, 7, 5, 5 and 0) in 5,229 s, with a peak of 24.6 GB, on a
+host shared with two clock-tree trials. The closing step placed the fillers
+and wrote the database, its SPEF and report, and make exited 0.
+
+The stage passed with hold at -3.7 ps in its own report (run 86: +7.2 ps)
+and setup at +10.7 ps. Its hold repair works on the parasitics of the
+wiring that it then throws away, and nothing after the fallback repairs or
+checks hold, so any run that falls back can end so. The planted shorts
+were not looked for on the saved database, though the route removed every
+signal wire. The fix (a hold check and repair after the whole-die route)
+changes an input of the ECO and hold stages and was not made for release
+1.1; it is listed as open.

@@ -87,3 +87,8 @@ run,id,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,note
 86,release-build-clean,e3fb394,7_finish,14.2,0.0,6.4,0,0,7435.1,"make signoff THREADS=14 SIGNOFF_CORES=14 in a fresh clone of e3fb394 (flow and design of fc80db3) with an empty build folder, one uninterrupted invocation, 10,240 s wall (2 h 50 min 40 s, peak 26.7 GB) on a host about a fifth slower than run 80's: synthesis 24 s, floorplan 14 s, grid 71 s, placement 152 s, clock tree 210 s, global route 260 s (51,671 cells, no overflow), route stage 3,464 s (router 54 min 14 s, 9,861, 1,010, 446, 10 and 0 violations after passes 0 to 4, peak 25.3 GB), ECO 3,658 s (61 nets changed, whole-die reroute 54 min 40 s to 0 violations, peak 26.1 GB), hold stage 590 s (9 nets in three rounds of 9, 4 and 2; setup +13.8 ps, hold +7.2 ps in the flow's timer), finish 317 s; the netlist and the databases of the clock tree, global route, route, ECO and finish stages are byte-identical to run 80 to 82's, the SPEF differs only in its date line and the GDS only in the time stamps of 149 library and structure records, and the Liberty, LEF, netlist and SDC views of the finish stage are byte-identical; the whole sign-off run SIGNOFF PASS (28 passed; lock, frozen, antenna, rebuilt, levels, faults not applicable) with every figure of report.json but the RTL simulation time equal to run 82's (setup +14.2 ps func SS, hold +6.5 ps func FF and +6.4 ps shift FF, clock-pin slew 50.2 ps, clk_pix port skew 36.0 ps, IR 1.13% and 0.95%, 0 drc, LVS pass, record within 2%) and only the check times longer; own checks as run 82: scan flush of all eight chains, four-state check, SLVT 3.4%, root gate enable +280.6 ps, clk_reg 199.4 and 22.1 ps, power 22.74 mW, idle 4.7%, half rate 52.9%, static spatial 9.6%, gated 99.5%, the four bad-input runs rejected; clk_pix insertion 364.9 ps and skew 113.1 ps missed (pending), so make exited 2"
 87,release-run-clean,e3fb394,signoff,14.2,,6.4,,0,,"signoff run signoff/blanding_tnr.toml --release --out build/signoff/release from the main checkout (build linked to run 86's folder), undisturbed: SIGNOFF PASS under the release bars, 29 checks passed (lock compared against the locked limits), frozen, antenna, rebuilt, levels and faults not applicable, 772 s; every item of report.json equal to run 85's but the check times, the RTL simulation time, the build path in two texts and the GDS's sha256 (time stamps only, run 86)"
 88,release-views-clean,e3fb394,views,,,,,,,"make views, views-bad and picture THREADS=14 in run 86's clone on its database (every stage's stamp unchanged), 377 s in all: VIEWS PASS with 48 items passed in fresh sessions (11 views present; LEF, Liberty at WC, TC and BC, netlist and SDC of both modes, SPEF, GDS in KLayout with 145,075 placements equal to the DEF's components, the model's cases, 388 Liberty arcs timed flat at each corner); the block's Liberty differs from flat timing by at most 2.9 ps at WC, 2.1 at TC and 1.7 at BC, all on m_white_tdata[2] clock to output, as run 84; views-bad rejected the truncated LEF (FAIL lef_read with ODB-0292, FAIL lef_macro); make picture redrew runs/layout_final.png byte for byte; run 84's record gave 49 items, where its log has 48 PASS lines as this run's"
+89,clock-diagnosis,3b12400,diagnosis,,,,,,,"scripts/clock_diagnosis.tcl on run 86's clock-tree (placement parasitics), global-route (a new global route with the flow's layers) and final (SPEF) databases, SS views only, derates cleared: clk_pix least, mean and greatest 266.2, 319.8 and 380.0 ps after the tree, 273.0, 332.7 and 395.8 ps at global route, 251.7, 297.9 and 364.9 ps final (spread 113.9, 122.7 and 113.1 ps); 7 to 15 cells from the pin to a sink; earliest u_regs.errors_pending[2] behind four delay buffers, the free tree and a gate with a tree of its own, latest u_raw_lines.gather_access_q behind seven delay buffers in a row and a far-sink buffer of the global-route stage (runs/clock-structure.rst, runs/clock-diagnosis.txt)"
+90,clock-attempt-1,3b12400,5_1_grt,-0.3,-0.3,20.0,0,,7539.2,"clock-tree and global-route stages at four threads on run 86's placed database with 3b12400's flow less steps 4 to 6 of clock-structure.rst section 3 and the limit on late-enable buffers (gates cloned to groups of 16 flops within 20 um, matched stages, the builder on the three root nets, three root stages on the free clock); after the tree 210.9 to 305.1 ps (spread 94.2), 1,522 hold buffers; global route 217.8 to 320.2 ps (spread 102.5), 53,389 cells, no overflow"
+91,clock-attempt-2,3b12400,5_1_grt,0.6,0.0,23.3,0,,7460.4,"as run 90 with leaf buffers for lone sinks (5), the macro gates a stage up, four root stages, the 35 ps limit on late-enable buffers and hold repair allowed 40% buffers (two earlier runs stopped in the tree stage's hold repair at the default limit, 8,429 buffers, white line macro write data -38.9 ps at FF); after the tree 234.2 to 303.6 ps (spread 69.4); global route 239.6 to 317.0 ps (spread 77.4), 52,307 cells, no overflow"
+92,clock-attempt-3,3b12400,5_1_grt,0.4,0.0,25.0,0,,7457.1,"3b12400's flow: run 91 with the seven leaf buffers slower than 50 ps resized to BUFx12; after the tree 234.2 to 297.9 ps (spread 63.7); global route 241.1 to 310.4 ps (spread 69.3), 52,255 cells, no overflow; scripts/physical.tcl in global-route mode: clk_pix 310.4 and 69.3 ps, clk_reg 143.3 and 26.1 ps, SLVT 2.4%, root gate enable +297.5 ps; clock-pin slew at TT 39.4 ps at worst; port registers -26.1 to +18.1 ps from the mean; taken to the release build"
+93,hold-fallback,3b12400,6_eco_hold,10.7,0.0,-3.7,,0,23675.6,"the hold stage's reroute (flow/reroute.sh 6_eco_hold, unchanged, THREADS=8) on a scratch copy of run 86's hold-stage edit with four shorts planted by runs/fallback-plant.tcl: one short on the round's nets in each of rounds 1 to 4, then the whole-die fallback (53,258 nets unrouted; 9,698, 896, 466, 7, 5, 5 and 0 violations after seven passes, 5,229 s, peak 24.6 GB) and the closing step; make exited 0 with hold at -3.7 ps in the stage's report, because the stage's hold repair used the old wiring's parasitics and nothing checks hold after the fallback (eco-closure.rst, section 17)"

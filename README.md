@@ -31,14 +31,21 @@ where `lock` compares the locked limits) ended **SIGNOFF PASS** under the releas
 build of the same flow (runs 80 to 82, three invocations on one folder) exactly: its netlist and stage
 databases have the same sha256, and every figure of its sign-off report but the RTL simulation's time is the same.
 
-What is open (runs/eco-closure.rst, sections 13 to 16):
+**Release 1.1 in progress.** Commit 3b12400 replaces the `clk_pix` tree's structure (runs/clock-structure.rst):
+every clock gate is cloned to drive one compact group of flops directly, ungated flops get a matched stage,
+and the tree builder works only on the three root nets. On global-route parasitics of release 1.0's
+placement it gave 310.4 ps insertion and 69.3 ps skew (run 92) against release 1.0's 395.8 ps and 122.7 ps
+on the same estimate. Its clean build is not yet finished, so the figures below are still release 1.0's.
+
+What is open (runs/eco-closure.rst, sections 13 to 17):
 
 - The project's own clock-tree targets for `clk_pix` are missed: 364.9 ps insertion against 350 ps and
   113.1 ps skew against 80 ps (scripts/physical.tcl on run 86's final database). Both stand in signoff/pending
   after four attempts; sign-off's own clock checks (clock-pin slew, port-register skew) pass.
-- The ECO's far-sink step on the routed database takes a split buffer's input for a far sink; the hold stage
-  now merges the resulting pairs, but the step itself is unchanged, since it is shared with the global-route
-  stage and a change there costs a new route.
+- The ECO's far-sink step took a split buffer's input for a far sink in release 1.0; commit 3b12400 no
+  longer counts a buffer's input as a sink, which takes effect with release 1.1's build.
+- The hold stage's whole-die fallback was forced once on a scratch copy (run 93): it took the fallback and
+  routed clean, but ended with hold at -3.7 ps, since nothing repairs or checks hold after that route.
 
 **RTL freeze is declared** on the RTL of commit c06d9bd. One change came after it, with a failing test as its
 reason: the previous-white port keeps a frame start that a pixel reset finds parked (doc/design_review.rst,
@@ -123,9 +130,11 @@ Open:
 - The held-wire reroute is blind to corner spacing against the held wiring (the router's checker applies
   that rule only between ordinary nets; runs/corner-spacing-probe.tcl, run 80), so its rounds can grow
   instead of shrinking; the ECO therefore routes the whole die (about one route's time), and the hold stage
-  falls back to that when its rounds leave markers. That fallback has not yet been exercised in a run.
-- The ECO's far-sink step takes a split buffer's input for a far sink (run 81); the hold stage merges the
-  resulting pairs, but the step, shared with the global-route stage, is unchanged.
+  falls back to that when its rounds leave markers. Forced on a scratch copy (run 93), the fallback routed
+  the die with no violation but left hold at -3.7 ps, because the stage repairs hold before that route and
+  does not check it after; a hold repair after the fallback is not yet written.
+- The ECO's far-sink step took a split buffer's input for a far sink (run 81); the step no longer counts a
+  buffer's input as a sink from commit 3b12400, whose build is not yet finished.
 - A placement that follows the data flow (moderate density with regions or padding for the hot units) was
   not tried: global route uses 10.75% of the routing
   resources with no overflow (run 40), so it cannot judge the change, and only a detailed route can.
