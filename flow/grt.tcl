@@ -69,9 +69,11 @@ estimate_parasitics -global_routing
 
 # Slew and capacitance limits (release build, run 41: one OR3x1 driving a
 # 78 um net to three pins at 330.6 ps against 320 ps, which only the routed
-# database showed).
+# database showed). The cloned gates lengthen the enable nets, and one that
+# this repair left at the limit read 321.9 ps on the routed database (run
+# 94), so the repair keeps a margin.
 report_check_types -max_slew -max_capacitance -violators
-repair_design
+repair_design -slew_margin $plan(slew_margin_percent)
 report_check_types -max_slew -max_capacitance -violators
 repair_timing -setup -repair_tns 100
 global_route -start_incremental

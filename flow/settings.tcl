@@ -117,3 +117,4 @@ set plan(clock_layers)     {M4 M7}
 # Global-route capacity offered on M2 and M3; M4 to M7 keep 0.25 (flow/grt.tcl).
 set plan(grt_adjust_m2)    0.6
 set plan(grt_adjust_m3)    0.45
+set plan(slew_margin_percent) 10      ;# below the slew limit, global-route repair
