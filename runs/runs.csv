@@ -92,3 +92,4 @@ run,id,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,note
 91,clock-attempt-2,3b12400,5_1_grt,0.6,0.0,23.3,0,,7460.4,"as run 90 with leaf buffers for lone sinks (5), the macro gates a stage up, four root stages, the 35 ps limit on late-enable buffers and hold repair allowed 40% buffers (two earlier runs stopped in the tree stage's hold repair at the default limit, 8,429 buffers, white line macro write data -38.9 ps at FF); after the tree 234.2 to 303.6 ps (spread 69.4); global route 239.6 to 317.0 ps (spread 77.4), 52,307 cells, no overflow"
 92,clock-attempt-3,3b12400,5_1_grt,0.4,0.0,25.0,0,,7457.1,"3b12400's flow: run 91 with the seven leaf buffers slower than 50 ps resized to BUFx12; after the tree 234.2 to 297.9 ps (spread 63.7); global route 241.1 to 310.4 ps (spread 69.3), 52,255 cells, no overflow; scripts/physical.tcl in global-route mode: clk_pix 310.4 and 69.3 ps, clk_reg 143.3 and 26.1 ps, SLVT 2.4%, root gate enable +297.5 ps; clock-pin slew at TT 39.4 ps at worst; port registers -26.1 to +18.1 ps from the mean; taken to the release build"
 93,hold-fallback,3b12400,6_eco_hold,10.7,0.0,-3.7,,0,23675.6,"the hold stage's reroute (flow/reroute.sh 6_eco_hold, unchanged, THREADS=8) on a scratch copy of run 86's hold-stage edit with four shorts planted by runs/fallback-plant.tcl: one short on the round's nets in each of rounds 1 to 4, then the whole-die fallback (53,258 nets unrouted; 9,698, 896, 466, 7, 5, 5 and 0 violations after seven passes, 5,229 s, peak 24.6 GB) and the closing step; make exited 0 with hold at -3.7 ps in the stage's report, because the stage's hold repair used the old wiring's parasitics and nothing checks hold after the fallback (eco-closure.rst, section 17)"
+94,release-build-1.1-first,3b12400,7_finish,15.7,0.0,11.1,0,0,7458.7,"make signoff THREADS=14 SIGNOFF_CORES=14 in a fresh clone of 3b12400 with an empty build folder, 6,507 s with the route stage paused 764 s while run 93's route held 24 GB: synthesis 25 s, floorplan 16 s, grid 76 s, placement 267 s, clock tree 234 s (figures as run 92), global route 255 s, route stage 2,112 s (10,025, 1,029, 419, 9, 1, 1 and 0 violations; setup +14.7 ps, hold +9.3 ps; clk_pix 282.1 ps and 77.3 ps on its SPEF), ECO 1,729 s (no clock buffer, 44 cells, whole-die reroute to 0 violations; clk_pix 277.3 and 68.0 ps), hold stage 178 s (nothing to repair), finish 282 s; sign-off run SIGNOFF FAIL with 26 passed: electrical (7 enable pins of _55270_ and its clones at 321.9 ps against 320 ps at SS) and record (power 34.195 mW against 36.625 recorded, timed endpoints 42,982 against 41,650); own checks all pass: clk_pix 277.3 ps insertion and 68.0 ps skew, clk_reg 136.3 and 29.3 ps, SLVT 2.4%, root gate +368.1 ps, scan flush of all eight chains, four-state check, power 20.20 mW full load, idle 5.4%, half rate 53.6%, static spatial 12.4%, gated 99.5%, bad-input runs rejected; make exited 2; the slew margin of b85b348 answers the electrical miss, and signoff run --only power,constrained,placement,routing,slack --record on this build renewed runs/signoff.csv"
