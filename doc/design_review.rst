@@ -142,8 +142,9 @@ The table gives every finding.
      - No register is placed early or late. The enable flop is balanced and drives the gate directly,
        which leaves about 384 ps for its wire at the insertion limit.
      - clock tree run: gating check and skew script, including the enable flop and the macro clock pins
-     - open: the root gate's enable has +186.7 ps and the enable flop sits at 359.7 ps, but the skew
-       over all pixel-clock pins is 133.8 ps against 80 ps (run 17's final database)
+     - passes on release 1.1's final database (run 95): the root gate's enable has +377.2 ps, the enable
+       flop sits at 248.6 ps, and the skew over all pixel-clock pins is 70.0 ps against 80 ps with
+       277.6 ps of insertion. Release 1.0 had 113.1 ps (run 86) and the first pass 133.8 ps (run 17)
    * - DR-11
      - Delay line counted inside the spatial filter
      - 360 to 600 always-clocked delay flops inside ``tnr_spatial`` set its static-scene power at 31% to
@@ -282,7 +283,8 @@ The table gives every finding.
      - passes. Before the fix the run failed with no ``prev_underrun`` after frame 2 and frame 3 wrong
        from its first pixel.
 
-The status gives the testbench results at commit c06d9bd and, for DR-04, DR-10, DR-11 and DR-12, the
-first full pass to GDS (runs.csv runs 17 and 20). DR-22 was a known weakness at RTL freeze. Its fix came
+The status gives the testbench results at commit c06d9bd and, for DR-04, DR-11 and DR-12, the first full
+pass to GDS (runs.csv runs 17 and 20). DR-10 gives release 1.1's final database, whose tree was rebuilt
+for that target (runs/clock-structure.rst). DR-22 was a known weakness at RTL freeze. Its fix came
 after the freeze, with the failing ``+test=resync`` as the reason, and its status is that of the RTL with
 the fix.

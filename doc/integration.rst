@@ -226,18 +226,22 @@ View                              Content
 The timing models are written without port drivers, one corner a session, from the functional
 constraints. They carry the clock insertion delay inside the block, so the SoC balances its clock to
 the pins of the Liberty and not to the registers.
+On release 1.1 the mean ``clk_pix`` arrival at the port registers, from which the port budgets count, is
+245.2 ps at SS, 190.6 ps at TT and 161.0 ps at FF, and ``clk_reg``'s is 118.0 ps at SS (sign-off
+clocks, run 95). The views read back with VIEWS PASS, and the Liberty timing lies within 3.6 ps of
+flat timing at WC, 2.6 ps at TC and 2.0 ps at BC (``make views``, run 97).
 
 
 ============
 Known Misses
 ============
 
-The misses of this hand-off are listed in the README's table of targets and in ``signoff/pending``, each
-with its figure, its cause and the run that measured it. On the final database of release 1.0 (runs.csv
-run 86, one uninterrupted ``make signoff`` from an empty build folder), which the whole sign-off run and
-the release run (run 87) passed, they are the project's own targets for the ``clk_pix`` tree: 364.9 ps
-of insertion delay against 350 ps and 113.1 ps of skew against 80 ps. The Liberty views carry that
-insertion delay, so the SoC's tree balances to it.
+Release 1.1 meets every target of the specification on its final database (runs.csv run 95, one
+``make signoff`` from an empty build folder, which the whole sign-off run and the release run passed).
+The ``clk_pix`` tree has 277.6 ps of insertion delay at SS against 350 ps and 70.0 ps of skew against
+80 ps. Release 1.0 missed both (364.9 ps and 113.1 ps, run 86). The Liberty views carry the insertion
+delay, so the SoC's tree balances to it. The power figures rest on the abstract SRAM model, so they are
+estimates.
 
 
 ==================

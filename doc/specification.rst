@@ -931,20 +931,23 @@ horizontal blanking is 30 cycles, and the gate closes for only the part left aft
 4,000 it closes for most of 160 cycles. The power report states the gate-closed share of a line in the
 run against that of the full-size line.
 
-The measured figures come from the final database of release 1.0 with its SPEF (runs.csv run 86, the
-uninterrupted ``make signoff`` at commit e3fb394, whose design and flow are those of fc80db3, by
-``scripts/power.sh``; run 82, the earlier build of the same flow, gave the same figures), and every one but
-the gated share rests on the abstract SRAM model, so they are estimates. The table gives them against the targets.
+The measured figures come from the final database of release 1.1 with its SPEF (runs.csv run 95, the
+uninterrupted ``make signoff`` at commit b85b348, by ``scripts/power.sh``), and every one but the gated share
+rests on the abstract SRAM model, so they are estimates. The table gives them against the targets.
 
 =========================  ===========================  ==========================
-Target                     Limit                        Measured (run 86)
+Target                     Limit                        Measured (run 95)
 =========================  ===========================  ==========================
-Full load                  recorded                     22.74 mW standard cells
-Idle                       15% of full load             4.7% (1.07 mW)
-Half rate                  60% of full load             52.9% (12.04 mW)
+Full load                  recorded                     20.20 mW standard cells
+Idle                       15% of full load             5.4% (1.09 mW)
+Half rate                  60% of full load             53.6% (10.83 mW)
 Gated flops                at least 95%                 99.5% (9,420 of 9,465)
-Static scene               20% of full motion           9.6% (0.32 of 3.38 mW)
+Static scene               20% of full motion           12.4% (0.39 of 3.14 mW)
 =========================  ===========================  ==========================
+
+Release 1.0 gave 22.74 mW, 4.7%, 52.9% and 9.6% (run 86). Sign-off's clock power at full load fell from
+7.45 mW to 5.15 mW between the two releases, while the idle figure stayed near 1.1 mW, so the idle
+share rose.
 
 
 ====

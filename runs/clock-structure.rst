@@ -146,7 +146,32 @@ port registers arrived from 26.1 ps before to 18.1 ps after the clock's mean of 
 46.3 ps. With run 86's change from global route to final, the routed tree should read about 280 ps and
 60 ps. The idle power was not estimated at this stage and is measured on the release build.
 
-6. Not done
+6. Release build
+----------------
+
+The release build (runs.csv run 95, section 15 of runs/release-build.rst) ended with 277.6 ps of
+insertion and 70.0 ps of skew on the final database with its SPEF, so both targets are met. The same
+measure on each stage of the first clean build (run 94), and on run 95's final database, shows how the
+figures moved:
+
+=========================================  ===========  ===========  ===========  ===========
+Figure (ps)                                Global       Routed       After ECO    Final
+                                           route (92)   (94)         (94)         (95)
+=========================================  ===========  ===========  ===========  ===========
+Least arrival                              241.1        204.7        209.3        207.6
+Greatest arrival                           310.4        282.1        277.3        277.6
+Spread                                     69.3         77.3         68.0         70.0
+=========================================  ===========  ===========  ===========  ===========
+
+The routed tree was faster than the global-route estimate by about 30 ps, as in release 1.0, but it was
+wider, not narrower. On the final database the free clock's gated flops average 263.2 ps and the gated
+side's 245.8 ps (runs/clock-diagnosis.txt, second excerpt), so the four root stages, set on placement
+parasitics, leave the free side about 17 ps late once routed. Three stages would have matched the
+routed sides more closely. That was not tried. The ECO and the hold stage added no clock buffer in
+either build. Full-load power of the standard cells fell from 22.74 mW to 20.20 mW, and idle power
+went from 4.7% to 5.4% of it (1.07 mW to 1.09 mW), both estimates (``scripts/power.sh``, runs 86 and 95).
+
+7. Not done
 -----------
 
 A trunk built by hand with a spine up each channel was not written, and the placement was not changed:

@@ -343,3 +343,106 @@ attempts. The hold stage's fallback to a whole-die route has not been
 exercised: in run 86, as in run 82, its third round left no marker. The
 ECO's far-sink step still takes a split buffer's input for a far sink,
 which the hold stage mends by merging the pair.
+
+15. Release 1.1 build
+---------------------
+
+Release 1.1 changes the pixel clock's structure (runs/clock-structure.rst)
+and keeps the RTL, constraints and floorplan. Its first clean build (runs.csv
+run 94, commit 3b12400) met the ``clk_pix`` targets with 277.3 ps and
+68.0 ps, but sign-off failed on seven enable pins of one cloned gate at
+321.9 ps against the 320 ps slew limit and on the record of main figures,
+which the new tree had moved (power 34.2 mW against 36.6 mW). Commit
+b85b348 gives the global-route stage's slew repair a 10% margin, and
+``signoff run --record`` on run 94's build renewed runs/signoff.csv.
+
+``make signoff THREADS=14 SIGNOFF_CORES=14`` then ran once, start to end,
+in a fresh clone of commit b85b348 with an empty build folder (run 95). The
+clone was fast-forwarded to bc04b3e while its global-route and route stages
+ran. That changed runs/runs.csv, runs/signoff.csv and signoff/pending, none
+of which is a stage input. The invocation took 5,178 s (1 h 26 min 18 s):
+
+============================  =========  =============================================
+Stage                         Time       Result
+============================  =========  =============================================
+Synthesis                     25 s       34,661 cells (sign-off's count)
+Floorplan, grid               84 s
+Placement                     241 s
+Clock tree                    249 s      934 gates from 268, 40 matched stages, four
+                                         root stages
+Global route                  284 s      52,254 cells, no overflow, 23 nets repaired
+                                         for slew
+Detailed route                1,129 s    9,417, 1,040, 392, 6, 1, 1 and 0 violations
+                                         after passes 0 to 6
+ECO                           1,353 s    no clock buffer, 65 nets changed,
+                                         whole-die reroute to 0 violations in 1,109 s
+Hold stage                    174 s      nothing to repair, setup +17.0 ps, hold
+                                         +10.7 ps in the flow's timer
+Finish                        268 s      GDS, views, SPEF
+Sign-off and own checks       about      see sections 16 and 17
+                              1,370 s
+============================  =========  =============================================
+
+The route stage and the ECO took about a third and two fifths of release
+1.0's times (run 86: 3,464 s and 3,658 s).
+
+16. Release 1.1 sign-off and release runs
+-----------------------------------------
+
+The whole sign-off run inside run 95's ``make signoff`` ended::
+
+    SIGNOFF PASS blanding_tnr: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The main figures are setup +17.0 ps (func, SS) and +615.0 ps (shift, SS);
+hold +10.7 ps at FF in both modes, at the white line macros' write data;
+clock-pin slew at most 37.9 ps at TT; clk_pix port-register skew 23.4 ps
+at SS against 46.3 ps; static IR drop 1.14% on VDD and 0.90% on VSS; worst
+slew 307.8 ps against 320 ps; 0 router violations, 0 of 53,903 nets open,
+LVS pass, 0 drc errors on 258 rules; 52,273 cells, 288,473 um of wire and
+461,073 vias; 34.19 mW in sign-off's power at TT, of which 5.15 mW is
+clock power (release 1.0: 36.62 mW and 7.45 mW). The record check compared
+the main figures with the runs/signoff.csv that run 94's build had renewed,
+all within 2%.
+
+The release run from the main checkout with the build folder linked to run
+95's (``signoff run signoff/blanding_tnr.toml --release -j 8 --out
+build/signoff/release``, run 96, 1,443 s beside run 97's views) ended::
+
+    SIGNOFF PASS blanding_tnr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with ``lock`` comparing the two locked files and the empty pending list,
+and with the same figures as the sign-off run inside run 95.
+
+17. Release 1.1 checks and views
+--------------------------------
+
+The checks of run 95 on its final database with its SPEF passed:
+``clk_pix`` at 277.6 ps insertion and 70.0 ps skew (earliest
+``u_window.valid_q[1]`` at 207.6 ps, latest ``u_prev_fifo.entries[1][14]``
+at 277.6 ps), ``clk_reg`` at 133.1 ps and 26.0 ps, the SLVT share (2.4%),
+the root gate's enable slack (+377.2 ps), scan flush through all eight
+chains (1,138 to 1,190 flops), the four-state check and the four power
+targets (full load 20.20 mW; idle 5.4%, half rate 53.6%, static spatial
+12.4%, gated flops 99.5%; all but the gated share estimates on the abstract
+SRAM model). The bad-input runs of the scan flush, the four-state check,
+the physical report and the power check each failed as they must, and
+``make signoff`` exited 0.
+
+``make views THREADS=14`` in run 95's clone (run 97) found every stage's
+stamp unchanged and read every view back in fresh sessions: VIEWS PASS
+with 48 items passed. The block's Liberty differs from flat timing by at
+most 3.6 ps at WC, 2.6 ps at TC and 2.0 ps at BC, all on
+``m_white_tdata[2]`` clock to output. ``make views-bad`` rejected the
+truncated LEF (``lef_read`` failed with ODB-0292), and ``make picture``
+drew runs/layout_final.png (52,273 cells, 973 tree cells, 11 levels of the
+``clk_pix`` tree against 15 in release 1.0).
+
+18. Release 1.1: what stays open
+--------------------------------
+
+The hold stage repairs hold before its whole-die fallback and does not
+check it after, so a run that falls back can pass with a hold miss (run
+93, -3.7 ps in the stage's report). Neither release build fell back. The
+free clock's four root stages leave its side about 17 ps late on the
+routed database (runs/clock-structure.rst, section 6), which the 80 ps
+skew target absorbs with 10.0 ps to spare.

@@ -93,3 +93,6 @@ run,id,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,note
 92,clock-attempt-3,3b12400,5_1_grt,0.4,0.0,25.0,0,,7457.1,"3b12400's flow: run 91 with the seven leaf buffers slower than 50 ps resized to BUFx12; after the tree 234.2 to 297.9 ps (spread 63.7); global route 241.1 to 310.4 ps (spread 69.3), 52,255 cells, no overflow; scripts/physical.tcl in global-route mode: clk_pix 310.4 and 69.3 ps, clk_reg 143.3 and 26.1 ps, SLVT 2.4%, root gate enable +297.5 ps; clock-pin slew at TT 39.4 ps at worst; port registers -26.1 to +18.1 ps from the mean; taken to the release build"
 93,hold-fallback,3b12400,6_eco_hold,10.7,0.0,-3.7,,0,23675.6,"the hold stage's reroute (flow/reroute.sh 6_eco_hold, unchanged, THREADS=8) on a scratch copy of run 86's hold-stage edit with four shorts planted by runs/fallback-plant.tcl: one short on the round's nets in each of rounds 1 to 4, then the whole-die fallback (53,258 nets unrouted; 9,698, 896, 466, 7, 5, 5 and 0 violations after seven passes, 5,229 s, peak 24.6 GB) and the closing step; make exited 0 with hold at -3.7 ps in the stage's report, because the stage's hold repair used the old wiring's parasitics and nothing checks hold after the fallback (eco-closure.rst, section 17)"
 94,release-build-1.1-first,3b12400,7_finish,15.7,0.0,11.1,0,0,7458.7,"make signoff THREADS=14 SIGNOFF_CORES=14 in a fresh clone of 3b12400 with an empty build folder, 6,507 s with the route stage paused 764 s while run 93's route held 24 GB: synthesis 25 s, floorplan 16 s, grid 76 s, placement 267 s, clock tree 234 s (figures as run 92), global route 255 s, route stage 2,112 s (10,025, 1,029, 419, 9, 1, 1 and 0 violations; setup +14.7 ps, hold +9.3 ps; clk_pix 282.1 ps and 77.3 ps on its SPEF), ECO 1,729 s (no clock buffer, 44 cells, whole-die reroute to 0 violations; clk_pix 277.3 and 68.0 ps), hold stage 178 s (nothing to repair), finish 282 s; sign-off run SIGNOFF FAIL with 26 passed: electrical (7 enable pins of _55270_ and its clones at 321.9 ps against 320 ps at SS) and record (power 34.195 mW against 36.625 recorded, timed endpoints 42,982 against 41,650); own checks all pass: clk_pix 277.3 ps insertion and 68.0 ps skew, clk_reg 136.3 and 29.3 ps, SLVT 2.4%, root gate +368.1 ps, scan flush of all eight chains, four-state check, power 20.20 mW full load, idle 5.4%, half rate 53.6%, static spatial 12.4%, gated 99.5%, bad-input runs rejected; make exited 2; the slew margin of b85b348 answers the electrical miss, and signoff run --only power,constrained,placement,routing,slack --record on this build renewed runs/signoff.csv"
+95,release-build-1.1,b85b348,7_finish,17.0,0.0,10.7,0,0,7461.1,"make signoff THREADS=14 SIGNOFF_CORES=14 in a fresh clone of b85b348 with an empty build folder, one uninterrupted invocation, 5,178 s (1 h 26 min 18 s); the clone was fast-forwarded to bc04b3e while its global-route and route stages ran, which changed only runs/runs.csv, runs/signoff.csv and signoff/pending, none of them a stage input: synthesis 25 s, floorplan 14 s, grid 70 s, placement 241 s, clock tree 249 s (934 gates from 268, 40 matched stages, 5 leaf buffers, 7 leaves resized, 6 macro gates a stage up, 4 root stages), global route 284 s (slew repair to 10% below the limit on 23 nets with 57 buffers, 1 far-sink buffer, 52,254 cells, no overflow), route stage 1,129 s (9,417, 1,040, 392, 6, 1, 1 and 0 violations; setup +16.7 ps, hold +9.0 ps, peak 24.1 GB), ECO 1,353 s (no clock buffer, 38 cells, 65 nets, whole-die reroute 1,109 s to 0 violations, peak 24.7 GB), hold stage 174 s (nothing to repair), finish 268 s; the whole sign-off run SIGNOFF PASS (28 passed; lock, frozen, antenna, rebuilt, levels, faults not applicable; setup +17.0 ps func SS, +615.0 ps shift SS, hold +10.7 ps func and shift FF, clock-pin slew 37.9 ps at TT, clk_pix port skew 23.4 ps at SS, IR 1.14% and 0.90%, worst slew 307.8 ps, 0 drc, LVS pass, record within 2%); own checks: clk_pix 277.6 ps insertion and 70.0 ps skew, clk_reg 133.1 and 26.0 ps, SLVT 2.4%, root gate +377.2 ps, scan flush of all eight chains, four-state check, power 20.20 mW full load, idle 5.4% (1.09 mW), half rate 53.6% (10.83 mW), static spatial 12.4% (0.39 of 3.14 mW), gated 99.5%, the four bad-input runs rejected; make exited 0"
+97,release-views-1.1,b85b348,views,,,,,,,"make views, views-bad and picture THREADS=14 in run 95's clone on its database (every stage's stamp unchanged), 367 s in all, beside run 96: VIEWS PASS with 48 items passed in fresh sessions; the block's Liberty differs from flat timing by at most 3.6 ps at WC, 2.6 at TC and 2.0 at BC, all on m_white_tdata[2] clock to output; views-bad rejected the truncated LEF (FAIL lef_read with ODB-0292, FAIL lef_macro); make picture drew runs/layout_final.png (52,273 cells, 973 tree cells, clk_pix tree of 11 levels)"
+96,release-run-1.1,bc04b3e,signoff,17.0,,10.7,,0,,"signoff run signoff/blanding_tnr.toml --release -j 8 --out build/signoff/release from the main checkout (build linked to run 95's folder), beside run 97: SIGNOFF PASS under the release bars, 29 checks passed (lock compared: 0 of 2 locked files changed, 0 pending rows off the locked list), frozen, antenna, rebuilt, levels and faults not applicable, 1,443 s; setup +17.0 ps, hold +10.7 ps, clock-pin slew 37.9 ps, power 34.19 mW, as run 95"
