@@ -59,7 +59,9 @@ module blanding_tnr
   // ==========================================================================
 
   logic rst_pix;
+  logic rst_pix_early;
   logic rst_reg;
+  logic rst_reg_early;
   logic rst_reg_pix;
   logic clk_core;
   logic root_enable_q;
@@ -68,15 +70,17 @@ module blanding_tnr
   logic white_filler_owed;
 
   tnr_reset_sync u_pix_reset (
-    .clk   (clk_pix),
-    .rst_n (rst_pix_n),
-    .rst   (rst_pix)
+    .clk       (clk_pix),
+    .rst_n     (rst_pix_n),
+    .rst       (rst_pix),
+    .rst_early (rst_pix_early)
   );
 
   tnr_reset_sync u_reg_reset (
-    .clk   (clk_reg),
-    .rst_n (rst_reg_n),
-    .rst   (rst_reg)
+    .clk       (clk_reg),
+    .rst_n     (rst_reg_n),
+    .rst       (rst_reg),
+    .rst_early (rst_reg_early)
   );
 
   tnr_sync #(.WIDTH(1)) u_reg_reset_sync (
@@ -119,6 +123,7 @@ module blanding_tnr
   tnr_regs u_regs (
     .clk_reg        (clk_reg),
     .rst_reg        (rst_reg),
+    .rst_reg_early  (rst_reg_early),
     .reg_req        (reg_req),
     .reg_we         (reg_we),
     .reg_addr       (reg_addr),
@@ -221,6 +226,7 @@ module blanding_tnr
     .clk_pix       (clk_pix),
     .clk_core      (clk_core),
     .rst_pix       (rst_pix),
+    .rst_pix_early (rst_pix_early),
     .rst_reg       (rst_reg_pix),
     .core_enable   (root_enable_q),
     .config_lost   (config_lost),
@@ -343,7 +349,8 @@ module blanding_tnr
     if (rst_pix) begin
       pixel_valid_q <= '0;
     end else begin
-      pixel_valid_q <= {pixel_valid_q[OUTPUT_STAGE-1:WINDOW_STAGE+1], window_valid};
+      pixel_valid_q <= {pixel_valid_q[OUTPUT_STAGE-1] & ~rst_pix_early,
+                        pixel_valid_q[OUTPUT_STAGE-2:WINDOW_STAGE+1], window_valid};
     end
   end
 
@@ -537,6 +544,7 @@ module blanding_tnr
     .clk_pix        (clk_pix),
     .clk_core       (clk_core),
     .rst_pix        (rst_pix),
+    .rst_pix_early  (rst_pix_early),
     .core_enable    (root_enable_q),
     .active_width   (applied.active_width),
     .word_valid     (pixel_valid_q[OUTPUT_STAGE]),

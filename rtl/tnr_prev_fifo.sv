@@ -6,6 +6,7 @@ module tnr_prev_fifo (
   input  logic        clk_pix,
   input  logic        clk_core,
   input  logic        rst_pix,
+  input  logic        rst_pix_early,
   input  logic        rst_reg,
   input  logic        core_enable,
   input  logic        config_lost,
@@ -61,7 +62,9 @@ module tnr_prev_fifo (
   logic                              drop;
   logic                              abandoned;
   logic                              holding;
-  logic                              start_lost;
+  logic                              reset_seen;
+  logic [3:0]                        starts_ahead;
+  logic [3:0]                        starts_ahead_next;
   logic                              flush_pending;
   logic [5:0]                        write_pointer;
   logic [ENTRY_BITS-1:0]             entries [DEPTH];
@@ -160,7 +163,7 @@ module tnr_prev_fifo (
 
   always_ff @(posedge clk_pix) begin
     if (rst_pix) begin
-      prev_seq <= {3'b000, start_lost};
+      prev_seq <= starts_ahead;
     end else if (judge) begin
       prev_seq <= prev_seq + 4'd1;
     end
@@ -228,8 +231,8 @@ module tnr_prev_fifo (
   end
 
   // Drop and abandon state
-  // A raw frame start clears the abandoned mark even when a flush comes in
-  // the same cycle, because the flush belongs to the frame that just ended.
+  // An engine flush in the cycle of a raw frame start belongs to the frame
+  // that just ended, and a raw abandon to the frame that just started.
   always_ff @(posedge clk_pix) begin
     if (rst_pix) begin
       drop <= 1'b1;
@@ -244,7 +247,7 @@ module tnr_prev_fifo (
     if (rst_pix) begin
       abandoned <= 1'b0;
     end else if (raw_start) begin
-      abandoned <= 1'b0;
+      abandoned <= abandon;
     end else if (flush_request) begin
       abandoned <= 1'b1;
     end
@@ -260,17 +263,26 @@ module tnr_prev_fifo (
     end
   end
 
-  // Start lost in a pixel reset
-  // A pixel reset clears a parked frame start, but DMA goes on with the rest
-  // of that frame. The mark keeps the start through the reset, where it is
-  // counted as judged, so the next start waits for the raw frame after.
-  // Only the register reset clears it, because both resets are asserted at
-  // power-up.
+  // Starts lost in a pixel reset
+  // A pixel reset clears a parked frame start, or one still in the input
+  // register, but DMA goes on with the rest of that frame. The count keeps
+  // every start taken for a raw frame that has not started, over any number
+  // of pixel resets, and prev_seq leaves each reset at it, so the next start
+  // waits for the raw frame after those. It is last updated on the first
+  // edge of a reset, from the state that the reset clears. Only the register
+  // reset clears it, because both resets are asserted at power-up.
+  assign starts_ahead_next = prev_seq + {3'b000, holding} + {3'b000, beat_valid & beat_user}
+                           - raw_seq - {3'b000, raw_start};
+
+  always_ff @(posedge clk_pix) begin
+    reset_seen <= rst_pix;
+  end
+
   always_ff @(posedge clk_pix) begin
     if (rst_reg) begin
-      start_lost <= 1'b0;
-    end else if (~rst_pix) begin
-      start_lost <= holding_next;
+      starts_ahead <= '0;
+    end else if (~reset_seen) begin
+      starts_ahead <= starts_ahead_next[3] ? 4'd0 : starts_ahead_next;
     end
   end
 
@@ -315,7 +327,7 @@ module tnr_prev_fifo (
   assign room      = (fill_next <= 6'd30) | ((fill_next == 6'd31) & ~beat_valid_next);
 
   always_ff @(posedge clk_pix) begin
-    if (rst_pix) begin
+    if (rst_pix_early) begin
       ready_q <= 1'b0;
     end else begin
       ready_q <= (mode_next != WAIT) & ~holding_next & ~flush_pending_next & room & ~config_lost;

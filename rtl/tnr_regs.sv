@@ -8,6 +8,7 @@ module tnr_regs
   // Register port (clk_reg)
   input  logic                               clk_reg,
   input  logic                               rst_reg,
+  input  logic                               rst_reg_early,
   input  logic                               reg_req,
   input  logic                               reg_we,
   input  logic [11:0]                        reg_addr,
@@ -103,8 +104,9 @@ module tnr_regs
 
   // Request decode
   // A request is taken on the edge that raises ack, and the requester holds
-  // it through the ack cycle, so ack_q masks that second cycle.
-  assign access = reg_req & ~ack_q & ~rst_reg;
+  // it through the ack cycle, so ack_q masks that second cycle. None is
+  // taken on the edge that starts a register reset.
+  assign access = reg_req & ~ack_q & ~rst_reg_early;
   assign write  = access & reg_we;
   assign read   = access & ~reg_we;
 
@@ -113,7 +115,7 @@ module tnr_regs
   assign index    = reg_addr[5:2];
 
   always_ff @(posedge clk_reg) begin
-    if (rst_reg) begin
+    if (rst_reg_early) begin
       ack_q <= 1'b0;
     end else begin
       ack_q <= access;

@@ -78,13 +78,15 @@ module tnr_seq #(
   // The counters give the position of the beat in the raw register. The
   // frame period (F lines of L clocks) runs from the accepted tuser beat
   // whether or not the frame is abandoned, and a new frame can start only
-  // once it has passed. A set applied in the vertical blanking can shorten
-  // L or F below the count reached, so the ends are compared with >=.
+  // once it has passed.
   logic        period_q;
   logic        rows_q;
   logic        abandoned_q;
   logic [11:0] line_q;
   logic [12:0] column_q;
+  logic [12:0] period_length_q;
+  logic [11:0] period_lines_q;
+  logic [5:0]  drain_q;
 
   logic        start;
   logic        in_period;
@@ -103,8 +105,8 @@ module tnr_seq #(
   // comparators.
   assign start           = raw_valid_q && raw_user_q && !period_q && !config_lost;
   assign in_period       = period_q || start;
-  assign line_end        = !start && column_q >= line_length - 13'd1;
-  assign period_end      = line_end && line_q >= frame_lines - 12'd1;
+  assign line_end        = !start && column_q >= period_length_q - 13'd1;
+  assign period_end      = line_end && line_q >= period_lines_q - 12'd1;
   assign last_row        = line_q == active_height + 12'd1;
   assign active_line     = line_q < active_height;
   assign in_line         = column_q < 13'(active_width);
@@ -161,6 +163,19 @@ module tnr_seq #(
         rows_q <= rows_q && !abandoned_q && !abandon_now && !last_row;
       end
       abandoned_q <= (abandoned_q && !start) || abandon_now;
+    end
+  end
+
+  // Period of the running frame
+  // A set can be applied in the blanking once the frame has drained, while
+  // the period still runs on the L and F of the frame that started it. The
+  // copies follow the applied set until then and hold from the first cycle
+  // that can take a new one. After a start they lag the applied set by one
+  // cycle, which no line end can fall in.
+  always_ff @(posedge clk) begin
+    if (!period_q || rows_q || drain_q != 6'd0) begin
+      period_length_q <= line_length;
+      period_lines_q  <= frame_lines;
     end
   end
 
@@ -222,7 +237,8 @@ module tnr_seq #(
   // ==========================================================================
 
   // A frame has history unless it is the first after a reset or the frame
-  // before it did not produce all its filtered white.
+  // before it did not produce all its filtered white. An abandon or an
+  // overflow in the start cycle counts against the frame that starts.
   logic first_frame_q;
   logic incomplete_q;
 
@@ -233,8 +249,8 @@ module tnr_seq #(
       frame_history <= 1'b0;
     end else if (start) begin
       first_frame_q <= 1'b0;
-      incomplete_q  <= 1'b0;
-      frame_history <= !first_frame_q && !incomplete_q;
+      incomplete_q  <= abandon_now || white_overflow;
+      frame_history <= !first_frame_q && !incomplete_q && !abandon_now;
     end else if (abandon_now || white_overflow) begin
       incomplete_q  <= 1'b1;
       frame_history <= frame_history && !abandon_now;
@@ -247,8 +263,6 @@ module tnr_seq #(
 
   // The gate stays open for DRAIN cycles after the last slot, while the
   // pipeline empties.
-  logic [5:0] drain_q;
-
   always_ff @(posedge clk) begin
     if (rst) begin
       drain_q <= 6'd0;

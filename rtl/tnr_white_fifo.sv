@@ -6,6 +6,7 @@ module tnr_white_fifo (
   input  logic        clk_pix,
   input  logic        clk_core,
   input  logic        rst_pix,
+  input  logic        rst_pix_early,
   input  logic        core_enable,
   input  logic [11:0] active_width,
 
@@ -224,7 +225,7 @@ module tnr_white_fifo (
   end
 
   always_ff @(posedge clk_pix) begin
-    if (rst_pix) begin
+    if (rst_pix_early) begin
       out_valid <= 1'b0;
     end else if (~out_valid | m_white_tready) begin
       out_valid <= ~fifo_empty;
