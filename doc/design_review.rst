@@ -64,7 +64,7 @@ The table gives every finding.
        free clock.
      - ``+test=idle`` (30,000 idle cycles after each frame) and ``+test=halfrate`` (lines of 1,500
        clocks), lines after a closed gate checked from their first pixel. ``+test=commit``, a commit in
-       mid-frame applied at the next start of frame
+       mid-frame applied before the next start of frame
      - passes
    * - DR-04
      - Flops behind a closed gate miss the synchronous reset

@@ -75,8 +75,8 @@ pixel reset) is not counted, so the next previous-white frame is held until the 
 Filtered white
 --------------
 
-The filtered white leaves in the order and with the sidebands of the Bayer stream, through a 32-word
-FIFO. DMA may hold ``m_white_tready`` low for up to about 32 cycles during a line, and longer in
+The filtered white leaves in the order and with the sidebands of the Bayer stream, through a 33-word
+FIFO. DMA may hold ``m_white_tready`` low for up to 30 cycles during a line, and longer in
 blanking, as long as the FIFO does not fill. On average it must take one word per clock during the lines.
 A longer stall sets ``white_overflow`` and replaces the word that found the FIFO full, and every later
 word until the FIFO has caught up, by zero filler with correct ``tuser`` and ``tlast``. The next frame is
@@ -220,7 +220,8 @@ View                              Content
 ``blanding_tnr.spef``             extracted parasitics (the kit has one rule set, used at every corner)
 ``blanding_tnr_func.sdc``         functional constraints
 ``blanding_tnr_shift.sdc``        scan-shift constraints
-``tnr_model.py``, ``gen_cases.py``  reference model and its case generator
+``tnr_model.py``                  reference model
+``gen_cases.py``                  case generator of the reference model
 ================================  ===========================================================
 
 The timing models are written without port drivers, one corner a session, from the functional

@@ -61,8 +61,8 @@ Port                Dir.   Width  Clock     Meaning
 
 A reset pin may change at any time, because it passes through a synchronizer. A pulse on it must last at
 least one period of its own clock. At power-up both pins must be low together with both clocks running,
-and ``rst_reg_n`` must fall at least 20 ns before ``rst_pix_n`` rises, because the register reset also
-clears the previous-white port's mark of a lost frame start.
+and ``rst_reg_n`` must fall at least four ``clk_reg`` periods (20 ns at 200 MHz) before ``rst_pix_n``
+rises, because the register reset also clears the previous-white port's mark of a lost frame start.
 
 
 ============
@@ -101,6 +101,7 @@ beats in its input FIFO. ``s_prev_tready`` is low in the cases below, and high o
   after it too, and then holds ``s_prev_tready`` low until that raw frame starts.
 * A FIFO flush after an error is still in progress.
 * The pixel domain is in reset.
+* ``config_lost`` is set, after a pixel reset until the configuration has been sent again.
 
 While the engine discards beats (after a pixel reset, after a previous-white error, or for a frame paired
 with an earlier raw frame) ``s_prev_tready`` is high and the beats are dropped. The pairing and
@@ -109,11 +110,11 @@ discarding rules are given in the specification's section Frame Pairing and Erro
 Filtered white
 --------------
 
-The filtered white carries the same beats, sidebands and order as the Bayer stream, through a 32-word
-output FIFO. ``m_white_tvalid`` is high whenever the FIFO is not empty, and DMA may hold
-``m_white_tready`` low for any time. A word that finds the FIFO full is replaced, with every later word,
-by filler (data 0, correct ``tuser`` and ``tlast``) until no word is owed, and ``white_overflow`` is set.
-The filler can run on into the next frame.
+The filtered white carries the same beats, sidebands and order as the Bayer stream, through a 33-word
+output FIFO. ``m_white_tvalid`` rises one cycle after a word is written into an empty FIFO, and DMA may
+hold ``m_white_tready`` low for any time. A word that finds the FIFO full is replaced, with every later
+word, by filler (data 0, correct ``tuser`` and ``tlast``) until no word is owed, and ``white_overflow`` is
+set. The filler can run on into the next frame.
 
 
 =============
@@ -195,11 +196,12 @@ Commit Rules
 Configuration is written to the staging registers and reaches the pixel domain only through a commit. A
 COMMIT write with ``commit_pending`` at 0 copies the staging set into the committed set and starts its
 transfer. ``commit_pending`` then reads 1 until the pixel side has received the set. Staging writes are
-accepted at all times, and they never change a set already committed. The pixel side applies a received
-set at once if no frame is in flight, or else at the next start of frame, before that frame's first beat
-is used. A frame is in flight from its ``tuser`` beat until its last flush row has drained, or until its
-started rows have completed after an abandonment. If two sets arrive during one frame, the later one is
-applied.
+accepted at all times, and they never change a set already committed. The pixel side takes a set only
+when no frame is in flight, or together with an accepted ``tuser`` beat, and applies it at once. A frame
+is in flight from its ``tuser`` beat until its last flush row has drained, or until its started rows have
+completed after an abandonment. A set committed during a frame therefore waits until that frame has
+drained, with ``commit_pending`` at 1, and is applied before the next frame's first beat. A second COMMIT
+in that time is ignored and sets ``commit_ignored``.
 
 After a pixel reset the pixel domain runs on the default configuration with ``config_lost`` set and
 discards raw frames. The register side sends the committed set again, or the defaults if nothing has been
@@ -238,7 +240,8 @@ Pixel reset asserted    ``s_prev_tready``, ``m_white_tvalid`` and ``m_bayer_tval
                         discarded. A beat that the white FIFO was offering is withdrawn. The register port
                         works as usual.
 After a pixel reset     Raw beats are discarded until the first ``tuser`` after ``config_lost`` clears.
-                        Previous-white beats are accepted and dropped until a ``tuser`` beat, which is then
+                        Once the configuration has been sent again, previous-white beats are accepted and
+                        dropped until a ``tuser`` beat, which is then
                         held until the first raw frame starts. Both FIFOs are empty. The first frame blends
                         with weight 16 at every pixel. Statistics and error events not yet sent are lost.
                         After a reset that found a ``tuser`` beat waiting inside, the next ``tuser`` is
@@ -270,7 +273,8 @@ order is free.
        transfer is pending.
    * - COMMIT while ``commit_pending`` is 1
      - The write is acknowledged and ignored. The committed set and the transfer in progress are
-       unchanged, and ``commit_ignored`` is set. The same holds during the resend after a pixel reset.
+       unchanged, and ``commit_ignored`` is set. The same holds for a second COMMIT in the frame of the
+       first, which stays pending until that frame has drained, and during the resend after a pixel reset.
    * - COMMIT pending when a pixel reset occurs
      - The transfer completes after the pixel domain leaves reset and clears ``config_lost``. Whether a
        second resend follows, and so whether ``config_reloaded`` is set, is not specified. The applied set
@@ -312,8 +316,9 @@ order is free.
        interrupted frame again from its ``tuser``, which is kept for the first raw frame.
    * - Raw, previous-white or register beats during and right after a reset
      - As in the reset table. No port accepts a transfer while the logic behind it is in reset. In the first
-       cycle after a pixel reset a raw beat is discarded and a previous-white beat is dropped unless it
-       carries ``tuser``. In the first cycle after a register reset a waiting request is served.
+       cycle after a pixel reset a raw beat is discarded and a previous-white beat is not taken, because
+       ``s_prev_tready`` stays low until the configuration has been sent again. In the first cycle after a
+       register reset a waiting request is served.
    * - Register request held across a register reset
      - It is acknowledged after the reset ends and acts on the reset values.
    * - Register request during a pixel reset

@@ -304,8 +304,10 @@ pixel of the last row of a frame whose height modulo 4 is 1 or 2.
 Statistics
 ----------
 
-The statistics are counted over every frame that completes, that is every frame whose last output row is
-produced. HIST_SHIFT is a 4-bit register::
+The statistics are counted over every frame that completes. A frame is counted as complete when its last
+pixel leaves the statistics stage, six cycles before its last Bayer beat leaves. A pixel reset after that
+point can cut the last beats and still let the statistics through, unless it interrupts their transfer.
+HIST_SHIFT is a 4-bit register::
 
     MOTION_COUNT = number of pixels with moving = 1 and valid history
     d            = | Wc(x, y) - P(x, y) |
@@ -371,16 +373,16 @@ Outputs
 
 Each output row is W beats on consecutive cycles, with ``tuser`` on (0, 0) and ``tlast`` on x = W-1.
 ``tvalid``, ``tuser`` and ``tlast`` come from an output column counter. The filtered white passes through
-a 32-word output FIFO, so ``m_white_tready`` can delay its beats, but their order and sidebands are those
+a 33-word output FIFO, so ``m_white_tready`` can delay its beats, but their order and sidebands are those
 of the Bayer stream.
 
 Latency
 -------
 
-Every output pixel (x, y) leaves, as a Bayer beat and as a write into the white FIFO, exactly 2 x line
-length + LATENCY_EXTRA cycles after raw pixel (x, y) arrived at the port. The constant is LATENCY_EXTRA =
-|latency_extra| cycles. It is 5 column slots of lag plus the pipeline depth, and the specification's
-limit is 48. It does not depend on the position, the frame size or the data.
+Every output pixel (x, y) leaves as a Bayer beat exactly 2 x line length + LATENCY_EXTRA cycles after raw
+pixel (x, y) arrived at the port, and it is written into the white FIFO one cycle later. The constant is
+LATENCY_EXTRA = |latency_extra| cycles. It is 5 column slots of lag plus the pipeline depth, and the
+specification's limit is 48. It does not depend on the position, the frame size or the data.
 
 Legal sizes
 -----------
@@ -408,7 +410,9 @@ Previous-white pairing
 
 Previous-white row r is consumed during raw row r + 1 for r = 0 to H-1, one beat per column in order. A
 previous-white frame is W x H beats with ``tuser`` on (0, 0) and ``tlast`` on x = W-1. The input FIFO
-holds 32 words.
+holds 32 words. A ``tuser`` beat starts a frame wherever it comes, also before the last beat of the frame
+being taken, so DMA must not put ``tuser`` on any other beat than the first of a frame. A frame that DMA
+ends early then costs only its own raw frame's filtering, by an underrun.
 
 One previous-white frame belongs to each raw frame. The engine counts the raw frames started
 (``raw_seq``, 4 bits) and the previous-white frames started (``prev_seq``, 4 bits, incremented when a
@@ -473,11 +477,11 @@ discarded as a whole does not count as a frame.
 White FIFO overflow
 -------------------
 
-A filtered-white word that finds the output FIFO holding 32 words overflows, whether or not a word leaves
-in the same cycle. That word and every later word are replaced, in order, by filler words (data 0 with
-the ``tuser`` and ``tlast`` of their position), which enter the FIFO as space frees, until none is owed.
-The error is sticky, and the next frame's history is invalid. The root gate stays open while filler is
-owed.
+A filtered-white word that finds the output FIFO holding 33 words (32 places and the output register)
+overflows, whether or not a word leaves in the same cycle. That word and every later word are replaced, in
+order, by filler words (data 0 with the ``tuser`` and ``tlast`` of their position), which enter the FIFO as
+space frees, until none is owed. The error is sticky, and the next frame's history is invalid. The root
+gate stays open while filler is owed.
 
 Raw errors
 ----------

@@ -131,9 +131,10 @@ module tnr_prev_fifo (
 
   // Frame pairing
   // A frame start is judged against the raw frame count when it leaves the
-  // input register. One for a raw frame that has not started can only come
-  // in while seeking. It is parked in the slot at the write pointer without
-  // advancing it, and is judged again each cycle until that frame starts.
+  // input register. One for a raw frame that has not started comes in while
+  // seeking or when DMA ends a frame early. It is parked in the slot at the
+  // write pointer without advancing it, and is judged again each cycle until
+  // that frame starts.
   assign abandoned_now = abandoned | flush_request;
   assign frame_ahead   = prev_seq + 4'd1 - raw_seq;
   assign is_current    = (frame_ahead == 4'd0);
