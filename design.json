@@ -49,7 +49,8 @@
       "+test=resets",
       "+test=static",
       "+test=parked",
-      "+test=resync"
+      "+test=resync",
+      "+test=overlap"
     ]
   },
   "spec": "doc/specification.rst",

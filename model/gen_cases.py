@@ -58,27 +58,40 @@ OVERFLOW_LONG    = 25
 RESEND_DEFAULTS  = 26
 PARKED_RESET     = 27
 PARKED_RESTART   = 28
+RESIZE_IN_BLANK  = 29
+RESET_HANDSHAKES = 30
+REQUEST_IN_RESET = 31
+START_TLAST      = 32
+PARKED_DROPPING  = 33
+PARKED_TWICE     = 34
+RESTART_IN_BLANK = 35
+HANDOVER_RESET   = 36
 
 # Codes whose own frame cannot be compared bit for bit
 STRUCTURE_ONLY = {PREV_STALL, WHITE_OVERFLOW, PIXEL_RESET, PIXEL_RESET_FAST,
                   LINE_SHORT, LINE_LONG, CADENCE_SHORT, RESET_IN_BLANK,
                   STAGED_RESET, PREV_STALL_END, OVERFLOW_END, OVERFLOW_SPAN,
                   RESET_AT_END, PREV_MARKER, LINE_STRAY, OVERFLOW_DRAIN, OVERFLOW_LONG,
-                  RESEND_DEFAULTS, PARKED_RESET, PARKED_RESTART}
+                  RESEND_DEFAULTS, PARKED_RESET, PARKED_RESTART, RESET_HANDSHAKES, START_TLAST,
+                  HANDOVER_RESET}
 
 # Codes that leave the next frame without history
 NEXT_HISTORY_LOST = {WHITE_OVERFLOW, PIXEL_RESET, PIXEL_RESET_FAST,
                      LINE_SHORT, LINE_LONG, CADENCE_SHORT, RESET_IN_BLANK,
                      STAGED_RESET, OVERFLOW_END, OVERFLOW_SPAN, RESET_AT_END, LINE_STRAY,
                      OVERFLOW_DRAIN, OVERFLOW_LONG, RESEND_DEFAULTS, PARKED_RESET,
-                     PARKED_RESTART}
+                     PARKED_RESTART, RESET_HANDSHAKES, START_TLAST, RESTART_IN_BLANK, HANDOVER_RESET}
 
 # Codes whose filler runs on into the next frame
 OVERFLOW_INTO_NEXT = {OVERFLOW_SPAN, OVERFLOW_DRAIN, OVERFLOW_LONG}
 
 # Codes after which a pixel reset has cleared the history
 PIXEL_RESETS = {PIXEL_RESET, PIXEL_RESET_FAST, RESET_IN_BLANK, STAGED_RESET, RESET_AT_END,
-                RESEND_DEFAULTS, PARKED_RESET, PARKED_RESTART}
+                RESEND_DEFAULTS, PARKED_RESET, PARKED_RESTART, RESET_HANDSHAKES, RESTART_IN_BLANK,
+                HANDOVER_RESET}
+
+# Codes whose pixel resets come before their own frame starts
+RESETS_BEFORE = {PARKED_DROPPING, PARKED_TWICE}
 
 # Idle after the frame, so that the disturbance has settled before the next one
 IDLE_AFTER = {PREV_STALL:       3000,
@@ -101,7 +114,10 @@ IDLE_AFTER = {PREV_STALL:       3000,
               LINE_STRAY:       1500,
               RESEND_DEFAULTS:  1000,
               PARKED_RESET:     3000,
-              PARKED_RESTART:   3000}
+              PARKED_RESTART:   3000,
+              RESET_HANDSHAKES: 3000,
+              HANDOVER_RESET:   3000,
+              REQUEST_IN_RESET: 2000}
 
 
 # ----------------------------------------------------------------------------
@@ -236,9 +252,13 @@ def mark(frames):
         code = frame.scenario
         if code in STRUCTURE_ONLY:
             frame.compare = False
-        if code == PREV_LATE:
+        if code == PREV_LATE or code in RESETS_BEFORE:
             frame.history_valid = False
         if code in NEXT_HISTORY_LOST and index + 1 < len(frames):
+            frames[index + 1].history_valid = False
+
+        # Two starts were lost, so the frame after this one underruns at its first beat
+        if code == PARKED_TWICE and index + 1 < len(frames):
             frames[index + 1].history_valid = False
 
         # Filler owed across the next start of frame overflows that frame too
@@ -277,9 +297,10 @@ def run(name, frames):
     return frames
 
 
-def distinct(frame, config=None, history_valid=None):
+def distinct(frame, config=None, history_valid=None, prev=None):
     """Whether the bench tells the expected frame from one run otherwise."""
-    other = model.process_frame(frame.raw, frame.prev, config or frame.config,
+    prev = frame.prev if prev is None else prev
+    other = model.process_frame(frame.raw, prev, config or frame.config,
                                 frame.history_valid if history_valid is None else history_valid,
                                 SPATIAL_WIDTH)
     pixels = np.count_nonzero((other.bayer != frame.result.bayer) | (other.white != frame.result.white))
@@ -457,6 +478,57 @@ def case_resync():
     return sequence("resync", [NONE, PARKED_RESET, NONE, NONE, PARKED_RESTART, NONE, NONE])
 
 
+def case_overlap():
+    # Four cases in which two events meet: pixel resets before the first raw
+    # frame with DMA's start parked, a raw start beat that also carries tlast,
+    # a new size applied in the blanking while the old frame period runs, and
+    # resets that meet stream handshakes. The frames after each must blend
+    # with their own previous white. Both resets together end each case, so
+    # that a pairing it has left wrong cannot hide the next one.
+    pairing = sizes(width=24, height=10, line_length=74, frame_lines=14)
+    abandon = sizes(width=32, height=10, line_length=48, frame_lines=14)
+    long_period = sizes(width=22, height=8, line_length=38, frame_lines=1876)
+    resized = sizes(width=121, height=8, line_length=3798, frame_lines=11)
+    plain = sizes(**SMALL)
+    steps = [(PARKED_DROPPING, pairing), (NONE, pairing), (RESTART_IN_BLANK, pairing),
+             (NONE, abandon), (START_TLAST, abandon), (NONE, abandon), (RESTART_IN_BLANK, abandon),
+             (NONE, long_period), (RESIZE_IN_BLANK, long_period), (NONE, resized),
+             (RESTART_IN_BLANK, resized),
+             (NONE, plain), (RESET_HANDSHAKES, plain), (NONE, plain), (REQUEST_IN_RESET, plain),
+             (RESTART_IN_BLANK, plain),
+             (NONE, plain), (HANDOVER_RESET, plain), (NONE, plain), (NONE, plain), (RESTART_IN_BLANK, plain),
+             (NONE, pairing), (NONE, pairing), (PARKED_TWICE, pairing), (NONE, pairing), (NONE, pairing),
+             (NONE, pairing)]
+    frames = []
+    for index, (code, config) in enumerate(steps):
+        size = dict(width=config.width, height=config.height)
+        frames.append(Frame(config, small_scene(index, "overlap", size), code))
+    run("overlap", frames)
+
+    # A pairing one frame late must show in the first frame that has history
+    codes = [f.scenario for f in frames]
+    dropping = codes.index(PARKED_DROPPING)
+    require(distinct(frames[dropping + 1], prev=frames[dropping + 2].prev),
+            "a late pairing after the resets before frame 0 leaves no trace")
+    twice = codes.index(PARKED_TWICE)
+    require(distinct(frames[twice + 2], prev=frames[twice + 3].prev),
+            "a late pairing after two parked starts leaves no trace")
+    for code in (RESET_HANDSHAKES, HANDOVER_RESET):
+        index = codes.index(code)
+        require(distinct(frames[index + 2], prev=frames[index + 3].prev),
+                "a late pairing after the resets at handshakes leaves no trace")
+
+    # After the abandoned start, history and the abandoned frame's previous white must both show
+    tlast = codes.index(START_TLAST)
+    require(frames[tlast].config == frames[tlast - 1].config,
+            "the abandoned start must keep the set of the frame before")
+    require(distinct(frames[tlast + 1], history_valid=True, prev=frames[tlast].prev),
+            "history taken from the abandoned frame's previous white leaves no trace")
+    require(distinct(frames[tlast + 2], prev=frames[tlast + 1].prev),
+            "a late pairing after the abandoned start leaves no trace")
+    return frames
+
+
 CASE_BUILDERS = {
     "workload":  case_workload,
     "static":    case_static,
@@ -469,6 +541,7 @@ CASE_BUILDERS = {
     "malformed": case_malformed,
     "parked":    case_parked,
     "resync":    case_resync,
+    "overlap":   case_overlap,
 }
 
 

@@ -75,6 +75,14 @@ module tnr_tb;
   localparam int SCENARIO_RESEND_DEFAULTS  = 26;
   localparam int SCENARIO_PARKED_RESET     = 27;
   localparam int SCENARIO_PARKED_RESTART   = 28;
+  localparam int SCENARIO_RESIZE_IN_BLANK  = 29;
+  localparam int SCENARIO_RESET_HANDSHAKES = 30;
+  localparam int SCENARIO_REQUEST_IN_RESET = 31;
+  localparam int SCENARIO_START_TLAST      = 32;
+  localparam int SCENARIO_PARKED_DROPPING  = 33;
+  localparam int SCENARIO_PARKED_TWICE     = 34;
+  localparam int SCENARIO_RESTART_IN_BLANK = 35;
+  localparam int SCENARIO_HANDOVER_RESET   = 36;
 
   // Scenario timing
   localparam int PREV_STALL_CYCLES  = 2000;
@@ -96,6 +104,14 @@ module tnr_tb;
   localparam int END_RESET_LENGTH   = 4;
   localparam int PROBE_RESET_ROW    = 3;
   localparam int PARKED_RESET_LEAD  = 10;
+  localparam int RESIZE_COMMIT_LEAD = 526;
+  localparam int HANDSHAKE_ROW      = 3;
+  localparam int SHORT_RESET        = 4;
+  localparam int PARK_TO_RESET      = 26;
+  localparam int DROPPED_BEFORE     = 16;
+  localparam int DROP_RESET_AT      = 40;
+  localparam int START_AFTER_OFFER  = 6;
+  localparam int REGISTER_RESET_LOW = 6;
 
   // Statistics a frame must deliver
   localparam int STATS_NONE     = 0;
@@ -238,6 +254,8 @@ module tnr_tb;
   bit          filler_allowed   [MAX_FRAMES];
   bit          bayer_required   [MAX_FRAMES];
   bit          white_required   [MAX_FRAMES];
+  bit          output_forbidden [MAX_FRAMES];
+  bit          back_to_back     [MAX_FRAMES];
   int          stats_mode       [MAX_FRAMES];
   logic [7:0]  status_expected  [MAX_FRAMES];
 
@@ -320,6 +338,9 @@ module tnr_tb;
   bit     prev_handshake    = 1'b0;
   bit     prev_ready_sample = 1'b0;
   bit     dma_restart       = 1'b0;
+  int     dma_restart_frame = 0;
+  bit     dma_after_setup   = 1'b0;
+  bit     drop_resets_done  = 1'b0;
   int     prev_beats        = 0;
 
   // Register side
@@ -435,7 +456,8 @@ module tnr_tb;
 
   function automatic logic [7:0] scenario_status(int scenario);
     case (scenario)
-      SCENARIO_LINE_SHORT, SCENARIO_LINE_LONG, SCENARIO_CADENCE_SHORT, SCENARIO_LINE_STRAY:
+      SCENARIO_LINE_SHORT, SCENARIO_LINE_LONG, SCENARIO_CADENCE_SHORT, SCENARIO_LINE_STRAY,
+      SCENARIO_START_TLAST:
         return 8'(1 << LINE_ERROR);
       SCENARIO_FRAME_EARLY, SCENARIO_LINE_EXTRA:
         return 8'(1 << FRAME_ERROR);
@@ -447,8 +469,11 @@ module tnr_tb;
       SCENARIO_OVERFLOW_LONG:
         return 8'(1 << WHITE_OVERFLOW);
       SCENARIO_PIXEL_RESET, SCENARIO_PIXEL_RESET_FAST, SCENARIO_RESET_IN_BLANK, SCENARIO_STAGED_RESET,
-      SCENARIO_RESET_AT_END, SCENARIO_PARKED_RESET, SCENARIO_PARKED_RESTART:
+      SCENARIO_RESET_AT_END, SCENARIO_PARKED_RESET, SCENARIO_PARKED_RESTART, SCENARIO_RESET_HANDSHAKES,
+      SCENARIO_HANDOVER_RESET:
         return 8'(1 << CONFIG_RELOADED);
+      SCENARIO_PARKED_DROPPING, SCENARIO_PARKED_TWICE:
+        return 8'((1 << PREV_UNDERRUN) | (1 << CONFIG_RELOADED));
       SCENARIO_RESEND_DEFAULTS:
         return 8'((1 << LINE_ERROR) | (1 << CONFIG_RELOADED));
       default:
@@ -472,7 +497,15 @@ module tnr_tb;
   function automatic bit pixel_reset_scenario(int scenario);
     return scenario inside {SCENARIO_PIXEL_RESET, SCENARIO_PIXEL_RESET_FAST, SCENARIO_RESET_IN_BLANK,
                             SCENARIO_STAGED_RESET, SCENARIO_RESET_AT_END, SCENARIO_PARKED_RESET,
-                            SCENARIO_PARKED_RESTART};
+                            SCENARIO_PARKED_RESTART, SCENARIO_RESET_HANDSHAKES, SCENARIO_HANDOVER_RESET};
+  endfunction
+
+  function automatic bit resets_while_dropping_scenario(int scenario);
+    return scenario inside {SCENARIO_RESET_HANDSHAKES, SCENARIO_HANDOVER_RESET};
+  endfunction
+
+  function automatic bit resets_before_start(int scenario);
+    return scenario inside {SCENARIO_PARKED_DROPPING, SCENARIO_PARKED_TWICE};
   endfunction
 
   function automatic bit overflow_scenario(int scenario);
@@ -591,6 +624,10 @@ module tnr_tb;
       data_checked[k]   = frame_compare[k] || overflow_scenario(scenario) || pixel_reset_scenario(scenario);
       filler_allowed[k] = overflow_scenario(scenario) || overflow_into_next(previous);
       white_required[k] = frame_compare[k] || overflow_scenario(scenario);
+      output_forbidden[k] = scenario == SCENARIO_START_TLAST;
+
+      // A frame that sends no statistics can start F x L after the one before, ahead of that frame's checks
+      back_to_back[k] = k > 0 && scenario == SCENARIO_START_TLAST;
       bayer_required[k] = white_required[k] ||
                           scenario inside {SCENARIO_RESET_IN_BLANK, SCENARIO_RESET_AT_END};
       if (white_required[k])
@@ -608,7 +645,7 @@ module tnr_tb;
         status_expected[k][WHITE_OVERFLOW] = 1'b1;
 
       // The previous white of the frame after a lost start never comes
-      if (previous == SCENARIO_PARKED_RESET)
+      if (previous inside {SCENARIO_PARKED_RESET, SCENARIO_PARKED_TWICE, SCENARIO_HANDOVER_RESET})
         status_expected[k][PREV_UNDERRUN] = 1'b1;
 
       pixels += frame_width[k] * frame_height[k];
@@ -618,6 +655,10 @@ module tnr_tb;
       if (period > longest_period)
         longest_period = period;
     end
+
+    // DMA is started once the engine is configured, so that the port parks the first start while idle
+    dma_after_setup = resets_before_start(frame_scenario[0]);
+
     if (pixels > MAX_PIXELS || rows > MAX_ROWS) begin
       abort_run($sformatf("case holds %0d pixels in %0d rows, more than the bench holds", pixels, rows));
       return;
@@ -633,11 +674,13 @@ module tnr_tb;
   // Pixel reset agent
   // ==========================================================================
 
-  // Outputs are judged from the fourth edge after the input falls (two synchronizer stages and the
-  // output register) until the third edge after it rises, inside the stretch that the reset keeps.
+  // The domain is in reset from edge E + 2, where E is the first edge that samples the pin low, to
+  // five edges after the first edge that samples it high. A value seen at the falling edge of cycle
+  // n is sampled at edge n + 1, so outputs are judged from the sample of E + 3 to the last one in
+  // reset.
   function automatic bit in_pixel_reset(int cycle_index);
-    return cycle_index >= pixel_reset_first + 4 &&
-           (pixel_reset_last < 0 || cycle_index <= pixel_reset_last + 3);
+    return cycle_index >= pixel_reset_first + 2 &&
+           (pixel_reset_last < 0 || cycle_index <= pixel_reset_last + 5);
   endfunction
 
   function automatic bit near_pixel_reset(int cycle_index);
@@ -658,6 +701,7 @@ module tnr_tb;
       // DMA starts the frame it was sending again
       if (dma_restart) begin
         dma_restart  = 1'b0;
+        dma_frame    = dma_restart_frame;
         dma_position = 0;
         dma_offered  = 1'b0;
       end
@@ -696,14 +740,20 @@ module tnr_tb;
   endfunction
 
   function automatic void check_reset_outputs();
+    int sample;
+    sample = pixel_cycle + 1;
     if (in_pixel_reset(pixel_cycle)) begin
       if (m_bayer_tvalid)
-        report_error("m_bayer_tvalid high during pixel reset");
+        report_error($sformatf("m_bayer_tvalid high at edge %0d, E+%0d of the pixel reset: a Bayer beat left",
+                               sample, sample - pixel_reset_first));
       if (m_white_tvalid)
-        report_error("m_white_tvalid high during pixel reset");
+        report_error($sformatf("m_white_tvalid high at edge %0d, E+%0d of the pixel reset: a white beat left",
+                               sample, sample - pixel_reset_first));
     end
     if (in_pixel_reset(pixel_cycle - 1) && prev_ready_sample && !prev_ready_reported) begin
-      report_error("s_prev_tready high during pixel reset");
+      report_error($sformatf("s_prev_tready high at edge %0d, E+%0d of the pixel reset%s", sample - 1,
+                             sample - 1 - pixel_reset_first,
+                             prev_handshake ? ": a previous-white beat was taken" : ""));
       prev_ready_reported = 1'b1;
     end
   endfunction
@@ -729,6 +779,8 @@ module tnr_tb;
       bayer_active = 1'b0;
       return;
     end
+    if (output_forbidden[k])
+      report_error($sformatf("Bayer frame %0d leaves, although the tlast on its first beat abandoned it", k));
     for (int j = bayer_next_frame; j < k; j++)
       if (bayer_required[j] && !bayer_cut[j])
         report_error($sformatf("no Bayer output for frame %0d", j));
@@ -992,6 +1044,8 @@ module tnr_tb;
     k = dma_frame;
     if (k >= frame_total)
       return;
+    if (dma_after_setup && !registers_ready)
+      return;
     if (dma_pause > 0) begin
       dma_pause--;
       return;
@@ -1056,7 +1110,7 @@ module tnr_tb;
   always @(negedge clk_pix) begin : pixel_monitor
     if (case_loaded && !run_finished) begin
       drive_pixel_reset();
-      if (pixel_cycle >= pixel_reset_first + 4 && !streams_cut)
+      if (pixel_cycle >= pixel_reset_first + 2 && !streams_cut)
         cut_streams();
       if (monitor_armed) begin
         check_reset_outputs();
@@ -1095,14 +1149,14 @@ module tnr_tb;
       raw_wait_cycle();
   endtask
 
-  task automatic send_row(int k, int y, int beats);
+  task automatic send_row(int k, int y, int beats, bit early_tlast = 1'b0);
     int width;
     width = frame_width[k];
     for (int x = 0; x < beats; x++) begin
       s_raw_tvalid = 1'b1;
       s_raw_tdata  = x < width ? raw_pixels[pixel_base[k] + y * width + x] : 12'($urandom);
       s_raw_tuser  = y == 0 && x == 0;
-      s_raw_tlast  = x == beats - 1;
+      s_raw_tlast  = x == beats - 1 || (early_tlast && x == 0);
       if (x == 0) begin
         row_start[row_base[k] + y] = pixel_cycle + 1;
         if (y == 0) begin
@@ -1140,6 +1194,7 @@ module tnr_tb;
     int length;
     int scenario;
     int beats;
+    int offered;
 
     @(negedge clk_pix);
     raw_idle();
@@ -1159,10 +1214,21 @@ module tnr_tb;
       scenario = frame_scenario[k];
 
       if (k > 0)
-        while (!register_done[k - 1])
+        while (!register_done[k - 1] && !back_to_back[k])
           raw_wait_cycle();
+
+      // The frame starts just after DMA offers the start that follows the lost ones
+      if (resets_before_start(scenario)) begin
+        reset_parked_starts(k, offered);
+        if (offered + START_AFTER_OFFER > next_start)
+          next_start = offered + START_AFTER_OFFER;
+      end
+
       start = next_start;
       if (pixel_cycle + 1 > start) begin
+        if (k > 0 && frame_scenario[k - 1] == SCENARIO_RESIZE_IN_BLANK)
+          report_error($sformatf("frame %0d starts %0d cycles later than F x L after frame %0d", k,
+                                 pixel_cycle + 1 - start, k - 1));
         schedule_slip += pixel_cycle + 1 - start;
         start = pixel_cycle + 1;
       end
@@ -1198,7 +1264,20 @@ module tnr_tb;
           pixel_reset_request_length = 20;
           pixel_reset_request_at     = slot + width / 2;
         end
-        send_row(k, y, beats);
+
+        // The reset takes hold as Bayer pixel W/2 of an early row leaves, and two more follow while
+        // the port drops the rest of the previous white
+        if (resets_while_dropping_scenario(scenario) && y == HANDSHAKE_ROW + 2) begin
+          if (!latency_known)
+            report_error("the reset at a Bayer row needs a measured latency");
+          pixel_reset_request_length = 20;
+          pixel_reset_request_at     = slot + latency_extra + width / 2 - 2;
+          drop_resets_done           = 1'b0;
+          fork
+            resets_while_dropping(k, slot + latency_extra + width / 2 - 2);
+          join_none
+        end
+        send_row(k, y, beats, scenario == SCENARIO_START_TLAST && y == 0);
 
         // One stray beat late in the blanking, after the pipeline has drained, abandons the frame
         if (scenario == SCENARIO_LINE_STRAY && y == STRAY_ROW) begin
@@ -1245,6 +1324,10 @@ module tnr_tb;
         wait_slot(slot + 20);
       end
 
+      if (resets_while_dropping_scenario(scenario))
+        while (!drop_resets_done || pixel_reset_request_at >= 0 || pixel_reset_last < 0)
+          raw_wait_cycle();
+
       // The statistics request of the frame is cut short by the reset, a few ns after it rises
       if (scenario == SCENARIO_RESET_AT_END) begin
         if (!latency_known)
@@ -1264,12 +1347,158 @@ module tnr_tb;
   endtask
 
   // ==========================================================================
+  // Resets against the previous-white port
+  // ==========================================================================
+
+  // Falling edge after the monitor, the DMA source and the ready sampler have run
+  task automatic settle_cycle();
+    @(negedge clk_pix);
+    #0.01;
+  endtask
+
+  function automatic bit pixel_reset_over();
+    return pixel_reset_request_at < 0 && pixel_reset_last >= 0 && pixel_cycle > pixel_reset_last + 5;
+  endfunction
+
+  // The port is dropping beats when DMA offers one and s_prev_tready is high
+  function automatic bit dropping(int k);
+    return pixel_reset_over() && dma_frame == k && s_prev_tvalid && prev_ready_sample;
+  endfunction
+
+  // Waits for the reset to end and sends a raw start of frame in the first cycle out of it
+  task automatic end_of_pixel_reset();
+    while (pixel_reset_request_at >= 0 || pixel_reset_last < 0)
+      raw_wait_cycle();
+    wait_slot(pixel_reset_last + 7);
+    send_random_row(1, 1'b1, 1'b0);
+  endtask
+
+  task automatic pulse_pixel_reset(int first, int length);
+    pixel_reset_request_length = length;
+    pixel_reset_request_at     = first;
+    end_of_pixel_reset();
+  endtask
+
+  // Returns once the port has taken DMA's start of frame j and holds it with s_prev_tready low
+  task automatic wait_start_parked(int j, int limit, output int taken);
+    while (!(dma_frame == j && dma_position > 0) && pixel_cycle < limit)
+      settle_cycle();
+    taken = pixel_cycle;
+    repeat (3)
+      settle_cycle();
+    if (dma_frame != j || dma_position == 0 || dma_position > 2 || prev_ready_sample)
+      report_error($sformatf("previous-white start %0d not parked: DMA at frame %0d beat %0d, tready %0b", j,
+                             dma_frame, dma_position, prev_ready_sample));
+  endtask
+
+  // Pixel resets before frame k starts. The first finds DMA's start of frame k parked. The second
+  // comes while the port drops the rest of that frame, or once it has parked the start of frame
+  // k + 1 as well. Returns the edge at which DMA first offers the start that follows.
+  task automatic reset_parked_starts(int k, output int offered);
+    int limit;
+    int taken;
+    int next;
+
+    limit = pixel_cycle + 20000;
+    raw_idle();
+
+    // After a frame the port waits with nothing taken, and a reset leaves it seeking
+    if (k > 0)
+      pulse_pixel_reset(pixel_cycle + 2, SHORT_RESET);
+
+    wait_start_parked(k, limit, taken);
+    pulse_pixel_reset(taken + PARK_TO_RESET, SHORT_RESET);
+
+    if (frame_scenario[k] == SCENARIO_PARKED_DROPPING) begin
+      while (!(dropping(k) && dma_position >= DROP_RESET_AT) && pixel_cycle < limit)
+        settle_cycle();
+      if (!dropping(k))
+        report_error($sformatf("frame %0d: the port never drops the rest of the lost previous-white frame", k));
+      pulse_pixel_reset(pixel_cycle + 2, SHORT_RESET);
+      next = k + 1;
+    end else begin
+      wait_start_parked(k + 1, limit, taken);
+      pulse_pixel_reset(taken + PARK_TO_RESET, SHORT_RESET);
+      next = k + 2;
+    end
+
+    while (!(dma_frame == next && dma_position == 0 && s_prev_tvalid) && pixel_cycle < limit)
+      settle_cycle();
+    if (pixel_cycle >= limit)
+      report_error($sformatf("frame %0d: DMA never offers the previous-white start of frame %0d", k, next));
+    offered = pixel_cycle + 1;
+  endtask
+
+  // Checks that a reset requested at edge first meets the port taking beats at edge first + 2 and
+  // DMA offering beat position of frame j at edge first + offset (any beat but the start when
+  // position is negative)
+  task automatic check_reset_offer(int first, int offset, int j, int position, string what);
+    bit ready;
+    bit offered;
+    while (pixel_cycle < first + 1)
+      settle_cycle();
+    ready = prev_ready_sample;
+    while (pixel_cycle < first + offset - 1)
+      settle_cycle();
+    offered = s_prev_tvalid && dma_frame == j && (position < 0 ? dma_position != 0 : dma_position == position);
+    if (!ready || !offered)
+      report_error($sformatf("%s not reproduced: DMA offers %0d/%0d (tvalid %0b) at %0d, tready %0b at E+2",
+                             what, dma_frame, dma_position, s_prev_tvalid, first + offset, ready));
+  endtask
+
+  // Runs beside the raw driver once the reset in mid-frame k is requested at edge first
+  task automatic resets_while_dropping(int k, int first);
+    int beats;
+    int limit;
+    int reset_at;
+    int run;
+    int offset;
+
+    beats = frame_width[k] * frame_height[k];
+    limit = first + 2 * frame_lines[k] * line_length[k];
+
+    // A Bayer row is leaving when the reset takes hold
+    while (pixel_cycle < first + 1)
+      settle_cycle();
+    if (!m_bayer_tvalid)
+      report_error($sformatf("frame %0d: no Bayer row leaving at edge E+2 = %0d of the reset", k, first + 2));
+
+    // Reset at a beat that the port drops
+    run = 0;
+    while (run < DROPPED_BEFORE && pixel_cycle < limit) begin
+      settle_cycle();
+      run = dropping(k) ? run + 1 : 0;
+    end
+    reset_at = pixel_cycle + 4;
+    pixel_reset_request_length = SHORT_RESET;
+    pixel_reset_request_at     = reset_at;
+    check_reset_offer(reset_at, 3, k, -1, "pixel reset at a dropped previous-white beat");
+
+    // Reset at DMA's start of frame k + 1, which the port would take and park. The port drops a beat
+    // every cycle, so the reset is placed for that start to be offered at edge E + 3, where it must
+    // wait, or at E + 2, where it is taken just before the reset and must be counted.
+    offset = frame_scenario[k] == SCENARIO_HANDOVER_RESET ? 2 : 3;
+    while (!(dropping(k) && beats - dma_position <= 6) && dma_frame == k && pixel_cycle < limit)
+      settle_cycle();
+    if (!dropping(k) || beats - dma_position < 4) begin
+      report_error($sformatf("frame %0d: no dropped beats left for a reset at the next start", k));
+    end else begin
+      reset_at = pixel_cycle + beats - dma_position + 1 - offset;
+      pixel_reset_request_length = SHORT_RESET;
+      pixel_reset_request_at     = reset_at;
+      check_reset_offer(reset_at, offset, k + 1, 0, "pixel reset at a previous-white start");
+    end
+    drop_resets_done = 1'b1;
+  endtask
+
+  // ==========================================================================
   // Register port
   // ==========================================================================
 
+  // Judged like the pixel outputs, from the sample of edge E + 3 to the last one in reset
   function automatic bit in_register_reset(int cycle_index);
-    return cycle_index >= register_reset_first + 4 &&
-           (register_reset_last < 0 || cycle_index <= register_reset_last + 3);
+    return cycle_index >= register_reset_first + 2 &&
+           (register_reset_last < 0 || cycle_index <= register_reset_last + 5);
   endfunction
 
   task automatic register_tick();
@@ -1415,6 +1644,8 @@ module tnr_tb;
       @(negedge clk_reg);
       if (reg_ack) begin
         answered = 1'b1;
+        if (in_register_reset(register_cycle))
+          report_error("reg_ack during register reset");
         if (reg_rdata !== ID_VALUE)
           report_error($sformatf("ID reads %08h after reset", reg_rdata));
       end
@@ -1463,6 +1694,66 @@ module tnr_tb;
       staging_shadow[i]   = config_default(i);
       committed_shadow[i] = config_default(i);
     end
+  endtask
+
+  // Register reset with a read of ID first sampled at the second clk_reg edge after the first low
+  // sample. The read must wait out the reset and be served in the first cycles after it.
+  task automatic request_across_register_reset();
+    bit answered;
+
+    rst_reg_n = 1'b0;
+    register_reset_first = register_cycle + 1;
+    register_reset_last  = -1;
+    repeat (2)
+      register_tick();
+    reg_req  = 1'b1;
+    reg_we   = 1'b0;
+    reg_addr = ADDRESS_ID;
+
+    answered = 1'b0;
+    while (register_reset_last < 0 || register_cycle < register_reset_last + 8 ||
+           (!answered && register_cycle < register_reset_last + 16)) begin
+      @(negedge clk_reg);
+      if (reg_ack && reg_req) begin
+        answered = 1'b1;
+        reg_req  = 1'b0;
+        if (register_reset_last < 0 || in_register_reset(register_cycle))
+          report_error($sformatf("reg_ack at clk_reg edge E+%0d of the register reset: read served in reset",
+                                 register_cycle + 1 - register_reset_first));
+        else if (register_cycle > register_reset_last + 8)
+          report_error($sformatf("read held across the register reset acknowledged %0d cycles after it",
+                                 register_cycle + 1 - (register_reset_last + 6)));
+        if (reg_rdata !== ID_VALUE)
+          report_error($sformatf("ID reads %08h when held across the register reset", reg_rdata));
+      end
+      if (register_reset_last < 0 && register_cycle == register_reset_first + REGISTER_RESET_LOW - 1) begin
+        rst_reg_n = 1'b1;
+        register_reset_last = register_cycle;
+      end
+    end
+    if (!answered)
+      report_error("read held across the register reset never acknowledged");
+    reg_req  = 1'b0;
+    reg_addr = 12'($urandom);
+    register_tick();
+    for (int i = 0; i < CONFIG_REGISTERS; i++) begin
+      staging_shadow[i]   = config_default(i);
+      committed_shadow[i] = config_default(i);
+    end
+  endtask
+
+  // COMMIT late in the blanking, after the frame has drained, so that the new set is applied at once
+  // while the frame period still runs. The next frame starts exactly F x L after this one.
+  task automatic commit_after_drain(int k);
+    int next_start;
+    next_start = frame_start[k] + frame_lines[k] * line_length[k] + frame_idle[k];
+    while (!bayer_done[k] || !white_done[k])
+      register_tick();
+    wait_pixel_cycle(next_start - RESIZE_COMMIT_LEAD);
+    commit_config();
+    wait_commit_idle();
+    if (pixel_cycle >= next_start)
+      report_error($sformatf("frame %0d: the commit in the blanking was pending at the next start of frame", k));
   endtask
 
   task automatic check_statistics(int k, logic [15:0] base, int mode, output logic [15:0] count);
@@ -1606,7 +1897,13 @@ module tnr_tb;
       report_error($sformatf("frame %0d: no previous-white start parked before the restart", k));
       return;
     end
+    restart_pairing(k);
+  endtask
 
+  // Both resets together after frame k, with DMA starting the previous white of frame k + 1 again
+  // from its start. The pairing starts afresh whatever state an earlier case left it in.
+  task automatic restart_pairing(int k);
+    dma_restart_frame          = k + 1;
     dma_restart                = 1'b1;
     pixel_reset_request_length = 40;
     pixel_reset_request_at     = pixel_cycle + 2;
@@ -1655,9 +1952,12 @@ module tnr_tb;
       stage_half_then_reset(k);
 
     // Register reset in mid-frame
-    if (scenario == SCENARIO_REGISTER_RESET) begin
+    if (scenario == SCENARIO_REGISTER_RESET || scenario == SCENARIO_REQUEST_IN_RESET) begin
       wait_pixel_cycle(frame_start[k] + (height / 2) * length + width / 2);
-      register_reset_pulse();
+      if (scenario == SCENARIO_REQUEST_IN_RESET)
+        request_across_register_reset();
+      else
+        register_reset_pulse();
       check_defaults();
       check_status("after register reset", 8'h00);
       base = 16'h0000;
@@ -1679,8 +1979,8 @@ module tnr_tb;
     if (scenario == SCENARIO_COMMIT_IN_IDLE) begin
       wait_pixel_cycle(frame_start[k] + (height + 2) * length + 64);
       commit_in_idle(target);
-    end else if (scenario != SCENARIO_RESET_AT_START && frame_scenario[target] != SCENARIO_RESEND_DEFAULTS &&
-                 !config_applied(target)) begin
+    end else if (scenario != SCENARIO_RESET_AT_START && scenario != SCENARIO_RESIZE_IN_BLANK &&
+                 frame_scenario[target] != SCENARIO_RESEND_DEFAULTS && !config_applied(target)) begin
       commit_config();
     end
 
@@ -1694,8 +1994,12 @@ module tnr_tb;
       register_tick();
     repeat (12)
       register_tick();
-    check_status($sformatf("after frame %0d", k), status_expected[k] | status_provoked);
-    status_provoked = 8'h00;
+    if (k + 1 < frame_total && back_to_back[k + 1]) begin
+      status_provoked |= status_expected[k];
+    end else begin
+      check_status($sformatf("after frame %0d", k), status_expected[k] | status_provoked);
+      status_provoked = 8'h00;
+    end
 
     // A frame cut or abandoned delivers no statistics, and none arrive twice
     if (stats_mode[k] inside {STATS_NONE, STATS_OPTIONAL} || !bayer_cut[k])
@@ -1717,6 +2021,10 @@ module tnr_tb;
       reset_for_defaults(k);
     if (scenario == SCENARIO_PARKED_RESTART && k + 1 < frame_total)
       restart_while_parked(k);
+    if (scenario == SCENARIO_RESTART_IN_BLANK && k + 1 < frame_total)
+      restart_pairing(k);
+    if (scenario == SCENARIO_RESIZE_IN_BLANK && k + 1 < frame_total)
+      commit_after_drain(k);
     register_done[k] = 1'b1;
   endtask
 
