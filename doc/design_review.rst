@@ -274,17 +274,61 @@ The table gives every finding.
      - A mark of the parked start survives the pixel reset, and ``prev_seq`` leaves the reset at 1, so
        the next start waits for the raw frame after. The first frame after the reset underruns and
        sets ``prev_underrun``. Only the register reset clears the mark, so both resets together restart
-       the pairing as at power-up, with DMA sending the interrupted frame again. A further pixel reset
-       before the next raw frame starts can still slip the pairing.
+       the pairing as at power-up, with DMA sending the interrupted frame again. DR-26 extends the mark
+       to a count.
      - ``+test=resync``, the second reset while frame 2's start is parked, frame 2 bit-exact without
        history and ``prev_underrun`` read back, frame 3 bit-exact with history. Both resets
        together while frame 5's start is parked, with DMA sending it again, then frames 5 and 6
        bit-exact
      - passes. Before the fix the run failed with no ``prev_underrun`` after frame 2 and frame 3 wrong
        from its first pixel.
+   * - DR-23
+     - Frame period after a resize in the blanking
+     - Frames of 22 x 8 with L 38 and F 1876. A set of 121 x 8 with L 3798 and F 11 is applied in the
+       blanking after frame 1 has drained, and frame 2's ``tuser`` comes exactly 71,288 cycles after
+       frame 1's. The period timer had switched to the new L and F in mid-period, so the start was taken
+       as a frame error and frame 2 was discarded.
+     - serious
+     - The period timer counts with copies of L and F that hold once the drained frame's blanking can
+       take a new set (`Raw cadence`, specification).
+     - ``+test=overlap``, frames 7 to 10
+     - passes. Before the fix frame 9 had no output and ``frame_error`` was set.
+   * - DR-24
+     - Handshakes in the first cycle of a reset
+     - ``m_bayer_tvalid``, ``m_white_tvalid`` and ``s_prev_tready`` were registers that cleared one edge
+       after the internal reset rose, and ``reg_ack`` likewise, so a beat or an access could complete at
+       edge E + 3 into logic that was already in reset. A previous-white start taken there was lost from
+       the pairing.
+     - serious
+     - The reset synchronizer gives an early copy that clears the four outputs on the edge that raises
+       the reset, and no register request is taken on that edge.
+     - ``+test=overlap``, frames 12, 14 and 17, and the reset windows of every run, which start at E + 3
+     - passes. Before the fix each of the four outputs was seen high at E + 3, and frames 14 and 15 lost
+       their pairing.
+   * - DR-25
+     - Abandon on the start beat
+     - A raw ``tuser`` beat that also carries ``tlast`` is a line error on the start beat. The start had
+       priority over the abandon, so the next frame kept its history and the abandoned frame's
+       previous-white frame was kept, which slipped the pairing by one frame.
+     - serious
+     - An abandon or a white overflow in the start cycle counts against the frame that starts, and the
+       previous-white port marks that frame abandoned.
+     - ``+test=overlap``, frames 3 to 6
+     - passes. Before the fix frame 5 blended with history and its motion count was wrong.
+   * - DR-26
+     - Two pixel resets before the next raw frame
+     - The mark of DR-22 was one bit, refreshed from the parked state outside each reset, so a second
+       pixel reset before the raw frame after the first one cleared it and the pairing slipped by one
+       frame without an error.
+     - serious
+     - The port counts the starts taken for raw frames that have not started, parked or in its input
+       register, up to the first edge of each pixel reset, and keeps the count over further resets.
+     - ``+test=overlap``, frames 0 to 2 and 21 to 26
+     - passes. Before the fix frame 0 did not set ``prev_underrun`` and frames 1 and 2 were wrong.
 
 The status gives the testbench results at commit c06d9bd and, for DR-04, DR-11 and DR-12, the first full
 pass to GDS (runs.csv runs 17 and 20). DR-10 gives release 1.1's final database, whose tree was rebuilt
 for that target (runs/clock-structure.rst). DR-22 was a known weakness at RTL freeze. Its fix came
 after the freeze, with the failing ``+test=resync`` as the reason, and its status is that of the RTL with
-the fix.
+the fix. DR-23 to DR-26 were found in the RTL of release 1.1 and fixed for release 1.2, each with a
+failing case of ``+test=overlap`` as the reason (runs/functional-repairs.rst).

@@ -62,7 +62,7 @@ Port                Dir.   Width  Clock     Meaning
 A reset pin may change at any time, because it passes through a synchronizer. A pulse on it must last at
 least one period of its own clock. At power-up both pins must be low together with both clocks running,
 and ``rst_reg_n`` must fall at least four ``clk_reg`` periods (20 ns at 200 MHz) before ``rst_pix_n``
-rises, because the register reset also clears the previous-white port's mark of a lost frame start.
+rises, because the register reset also clears the previous-white port's count of lost frame starts.
 
 
 ============
@@ -231,7 +231,9 @@ Resets
 
 The table gives what the ports do during and after each reset. A domain is in reset from two edges after
 the first edge of its clock that samples its reset pin low until five edges after the first edge that
-samples it high.
+samples it high. With E the first edge that samples the pin low, the handshake outputs of the domain are
+0 at the sample of edge E + 3 and later, so no transfer completes from that edge on. A transfer at edge
+E + 2 completes, but its beat is lost in the reset.
 
 ======================  ==================================================================================
 State                   Behaviour at the ports
@@ -244,8 +246,9 @@ After a pixel reset     Raw beats are discarded until the first ``tuser`` after 
                         dropped until a ``tuser`` beat, which is then
                         held until the first raw frame starts. Both FIFOs are empty. The first frame blends
                         with weight 16 at every pixel. Statistics and error events not yet sent are lost.
-                        After a reset that found a ``tuser`` beat waiting inside, the next ``tuser`` is
-                        held until the second raw frame starts, and the first one sets ``prev_underrun``.
+                        For each ``tuser`` beat taken before a reset for a raw frame that has not started,
+                        the next ``tuser`` waits one raw frame more, and that raw frame sets
+                        ``prev_underrun``. The count holds over further pixel resets.
 Register reset          ``reg_ack`` is 0 and requests wait. Pixel traffic continues on the applied set.
 asserted
 After a register reset  A request held across the reset, or raised during it, is acknowledged 1 or 2 cycles
@@ -311,9 +314,10 @@ order is free.
      - The whole previous-white frame is accepted and dropped.
    * - Pixel reset while a previous-white ``tuser`` waits inside
      - The beat is lost, but it is counted for the first raw frame after the reset. DMA's next ``tuser``
-       is kept for the second raw frame, and the first one underruns and sets ``prev_underrun``. A
-       register reset at the same time clears the count as at power-up, and DMA must then send the
-       interrupted frame again from its ``tuser``, which is kept for the first raw frame.
+       is kept for the second raw frame, and the first one underruns and sets ``prev_underrun``. Further
+       pixel resets before the first raw frame starts keep the count, and a start parked again before one
+       of them adds to it. A register reset at the same time clears the count as at power-up, and DMA must
+       then send the interrupted frame again from its ``tuser``, which is kept for the first raw frame.
    * - Raw, previous-white or register beats during and right after a reset
      - As in the reset table. No port accepts a transfer while the logic behind it is in reset. In the first
        cycle after a pixel reset a raw beat is discarded and a previous-white beat is not taken, because

@@ -74,8 +74,8 @@ Pixel reset
 -----------
 
 A pixel reset empties both stream FIFOs, clears the sequencer, the pipeline valid bits and the frame
-counters of `Previous-white pairing`_ (except the mark of a frame start that the reset finds parked,
-which that section describes), and returns the applied configuration to its defaults. It also
+counters of `Previous-white pairing`_ (except the count of frame starts taken for raw frames that have
+not started, which that section describes), and returns the applied configuration to its defaults. It also
 sets the pixel-domain flag ``config_lost``, which only a completed configuration transfer clears. The
 register side sees ``config_lost`` through a synchronizer, sends its committed set again (the defaults if
 nothing has been committed since the last register reset) and sets ``config_reloaded`` in STATUS. Raw
@@ -356,8 +356,9 @@ Raw cadence
 A raw line is W beats on consecutive cycles with ``tvalid`` high, ``tlast`` on the last beat, and
 ``tuser`` on the first beat of row 0 only. Line starts of one frame are exactly L cycles apart, where L
 is the line length. The first line of a frame must come at least F x L cycles after the first line of the
-previous frame, where F is the frame height in lines. A later start is allowed, and the time between is
-idle.
+previous frame, where F is the frame height in lines and F and L are those applied to the previous frame.
+A set applied in its blanking therefore governs the next frame's lines but not the earliest time of its
+start. A later start is allowed, and the time between is idle.
 
 Column slots and flush
 ----------------------
@@ -426,8 +427,8 @@ fate by the rules below.
   frame's history has already been abandoned. In that case the whole previous-white frame is accepted
   and discarded up to the next ``tuser``.
 * A difference of 8 to 15 marks an earlier raw frame, and the whole previous-white frame is discarded.
-* After a pixel reset both counters are 0, except as described below for a start that was parked,
-  and beats are discarded until a ``tuser`` beat.
+* After a pixel reset ``raw_seq`` is 0 and ``prev_seq`` is the count of starts described below, and
+  beats are discarded until a ``tuser`` beat.
 
 A late previous-white frame therefore never serves the raw frame after its own, and the stream returns to
 the right frame without a further error.
@@ -441,17 +442,15 @@ sent again. While discarding up to a ``tuser`` after a pixel reset or a marker e
 unknown, so a ``tuser`` for a raw frame that has not started is taken and parked in the port register.
 The beat count then restarts when that raw frame starts, from the size applied to it.
 
-A pixel reset clears a parked frame start, but DMA has handed it over and goes on with the rest of that
-frame, so the next ``tuser`` belongs to the raw frame after. The port therefore keeps a mark of a start
-that was parked when the pixel reset came, and ``prev_seq`` leaves that reset at 1 instead of 0. The next
-``tuser`` then waits for the second raw frame after the reset. The first one blends with weight 16 in any
-case, finds the FIFO empty and sets ``prev_underrun``, because its previous white was lost in the reset.
-Only a register reset clears the mark, because both resets are asserted at power-up. A pixel reset
-together with a register reset therefore restarts the pairing as at power-up, and DMA must then start the
-frame that it was sending again from its ``tuser``.
-
-The mark counts one start only. A further pixel reset after such a reset, before the raw frame after it
-has started, clears the count, and the pairing then still slips by one frame without an error.
+A pixel reset clears a frame start that is parked or still in the port register, but DMA has handed it
+over and goes on with the rest of that frame, so the next ``tuser`` belongs to the raw frame after. The
+port therefore counts the starts that it has taken for raw frames that have not started, and
+``prev_seq`` leaves each pixel reset at that count instead of 0. The count is kept over any number of
+pixel resets, until those raw frames start. The next ``tuser`` then waits for the raw frame after them.
+Each raw frame whose start was lost finds the FIFO empty and sets ``prev_underrun`` (the first one after
+a reset blends with weight 16 in any case). Only a register reset clears the count, because both resets
+are asserted at power-up. A pixel reset together with a register reset therefore restarts the pairing as
+at power-up, and DMA must then start the frame that it was sending again from its ``tuser``.
 
 Previous-white errors
 ---------------------
@@ -494,15 +493,17 @@ following:
 * a line start other than exactly L cycles after the previous one, or no beat at the expected start
 * a beat during the flush columns
 
-A frame error is a ``tuser`` beat earlier than F x L cycles after the last accepted start of frame, or a
-beat after row H-1 and before F x L cycles have passed (an extra line).
+A frame error is a ``tuser`` beat earlier than F x L cycles after the last accepted start of frame, with
+that frame's F and L, or a beat after row H-1 and before F x L cycles have passed (an extra line).
 
 On a line error the current line still completes its W + 5 column slots, with unspecified data in place
 of missing or extra beats. The frame is then abandoned, with no later rows and no flush rows, and beats
 are discarded up to the next ``tuser``. Output rows that have started complete at full length, and later
 rows never appear. A frame error during the previous frame's flush rows lets those rows complete, and the
 early frame is discarded as a whole. The filtered white of an abandoned frame is incomplete, so the next
-frame's history is invalid. An abandoned frame does not complete and sends no statistics.
+frame's history is invalid. An abandoned frame does not complete and sends no statistics. A line error on
+the first beat of a frame, such as a ``tuser`` beat that also carries ``tlast``, abandons that frame in
+the same way, together with its previous-white frame.
 
 
 =========================

@@ -17,6 +17,15 @@ coloured by the unit that holds them, and the `clk_pix` tree from its buffers an
 placed database with its clock tree of an earlier build is runs/layout_cts.png (drawn by the same scripts),
 and the placed picture of run 9 is runs/layout_place.png.
 
+**Release 1.2 in progress.** The RTL at the top of main carries four functional repairs found in release
+1.1 (doc/design_review.rst, DR-23 to DR-26; runs/functional-repairs.rst): the frame period runs on the L
+and F of the frame that started it, the handshake outputs are low from the first cycle of a reset, an
+abandon on a frame's start beat counts against that frame, and frame starts lost in pixel resets are
+counted over any number of resets. The new run `+test=overlap` failed on release 1.1's RTL in each of the
+four cases and passes on the repaired RTL, with all twelve runs, coverage and mutants passing and every run
+passing on the synthesized netlist. The layout figures below are still those of release 1.1 (RTL of
+b85b348); the clean build of the repaired RTL has not yet completed.
+
 **Sign-off status.** Release 1.1 is signed off and meets every target of the specification. Run 95 was one
 uninterrupted `make signoff THREADS=14 SIGNOFF_CORES=14` in a fresh clone of commit b85b348 with an empty
 build folder: every stage from synthesis to GDS, the ECO and the hold stage included, in 1 h 26 min 18 s
