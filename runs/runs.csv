@@ -96,3 +96,6 @@ run,id,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,note
 95,release-build-1.1,b85b348,7_finish,17.0,0.0,10.7,0,0,7461.1,"make signoff THREADS=14 SIGNOFF_CORES=14 in a fresh clone of b85b348 with an empty build folder, one uninterrupted invocation, 5,178 s (1 h 26 min 18 s); the clone was fast-forwarded to bc04b3e while its global-route and route stages ran, which changed only runs/runs.csv, runs/signoff.csv and signoff/pending, none of them a stage input: synthesis 25 s, floorplan 14 s, grid 70 s, placement 241 s, clock tree 249 s (934 gates from 268, 40 matched stages, 5 leaf buffers, 7 leaves resized, 6 macro gates a stage up, 4 root stages), global route 284 s (slew repair to 10% below the limit on 23 nets with 57 buffers, 1 far-sink buffer, 52,254 cells, no overflow), route stage 1,129 s (9,417, 1,040, 392, 6, 1, 1 and 0 violations; setup +16.7 ps, hold +9.0 ps, peak 24.1 GB), ECO 1,353 s (no clock buffer, 38 cells, 65 nets, whole-die reroute 1,109 s to 0 violations, peak 24.7 GB), hold stage 174 s (nothing to repair), finish 268 s; the whole sign-off run SIGNOFF PASS (28 passed; lock, frozen, antenna, rebuilt, levels, faults not applicable; setup +17.0 ps func SS, +615.0 ps shift SS, hold +10.7 ps func and shift FF, clock-pin slew 37.9 ps at TT, clk_pix port skew 23.4 ps at SS, IR 1.14% and 0.90%, worst slew 307.8 ps, 0 drc, LVS pass, record within 2%); own checks: clk_pix 277.6 ps insertion and 70.0 ps skew, clk_reg 133.1 and 26.0 ps, SLVT 2.4%, root gate +377.2 ps, scan flush of all eight chains, four-state check, power 20.20 mW full load, idle 5.4% (1.09 mW), half rate 53.6% (10.83 mW), static spatial 12.4% (0.39 of 3.14 mW), gated 99.5%, the four bad-input runs rejected; make exited 0"
 97,release-views-1.1,b85b348,views,,,,,,,"make views, views-bad and picture THREADS=14 in run 95's clone on its database (every stage's stamp unchanged), 367 s in all, beside run 96: VIEWS PASS with 48 items passed in fresh sessions; the block's Liberty differs from flat timing by at most 3.6 ps at WC, 2.6 at TC and 2.0 at BC, all on m_white_tdata[2] clock to output; views-bad rejected the truncated LEF (FAIL lef_read with ODB-0292, FAIL lef_macro); make picture drew runs/layout_final.png (52,273 cells, 973 tree cells, clk_pix tree of 11 levels)"
 96,release-run-1.1,bc04b3e,signoff,17.0,,10.7,,0,,"signoff run signoff/blanding_tnr.toml --release -j 8 --out build/signoff/release from the main checkout (build linked to run 95's folder), beside run 97: SIGNOFF PASS under the release bars, 29 checks passed (lock compared: 0 of 2 locked files changed, 0 pending rows off the locked list), frozen, antenna, rebuilt, levels and faults not applicable, 1,443 s; setup +17.0 ps, hold +10.7 ps, clock-pin slew 37.9 ps, power 34.19 mW, as run 95"
+98,overlap-on-release-1.1,1d4eb13,signoff,,,,,,,"signoff run --only design,bench on the new +test=overlap with release 1.1's RTL (b85b348): bench FAIL, 8 of 12 runs pass; overlap fails in each of its four cases (frame 9 discarded after a resize in the blanking; m_bayer_tvalid, m_white_tvalid, s_prev_tready and reg_ack high at E+3 of a reset; frame 5 with history after a tlast on its start beat; no prev_underrun for frame 0 after two pixel resets), and resets, parked and resync fail on the outputs now judged from E+3 (runs/functional-repairs.rst)"
+99,repairs-bench,cb3ff22,signoff,,,,,,,"signoff run --only design,bench,coverage,mutants on the repaired RTL with the twelve runs: 4 passed (bench 16 of 16 items, coverage 3 of 3, mutants 30 and 20 drawn with no survivor); signoff run --only gatesim with the build's synthesized netlist: all 12 runs pass on it, the final netlist not yet built; make xcheck and xcheck-bad pass"
+100,build-2d29a41-stopped,2d29a41,5_route,-4.0,-9.3,25.0,0,,7498.4,"make finish THREADS=14 in a fresh clone of the repaired RTL, stopped by hand as the route started because a comment in rtl/tnr_prev_fifo.sv changed the synthesis stamp's input; figures at global route (52,464 cells); the build of the next commit repeated the same stages to the same figures"
