@@ -59,13 +59,15 @@ report_check_types -max_slew -max_capacitance -violators
 
 # Rebuffering needs global routes of the failing nets, which a routed
 # database no longer has (RSZ-0074), so setup is mended by sizing alone.
-repair_timing -setup -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal \
-  -skip_pin_swap -skip_last_gasp
+# The whole-die route after this repair moves every net's parasitics: in
+# runs.csv run 101 a path repaired to +1.1 ps ended at -8.4 ps, so setup
+# is repaired with 15 ps to spare, as hold is.
+set setup_margin_ps 15
+repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -skip_buffering -skip_gate_cloning \
+  -skip_buffer_removal -skip_pin_swap -skip_last_gasp
 set delayed [delay_late_gate_enables 5 40 10 35 BUFx2_ASAP7_75t_L]
 puts "eco: $delayed clock buffers ahead of late-enabled gates"
-# The parasitics are extracted here, but the whole die is routed again after
-# this repair, which moves every net's parasitics: 15 ps of margin leaves
-# room for that, and the hold stage mends what the new route still misses.
+# The hold stage mends what the new route still misses.
 set hold_margin_ps 15
 repair_timing -hold -hold_margin $hold_margin_ps
 
