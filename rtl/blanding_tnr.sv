@@ -349,8 +349,7 @@ module blanding_tnr
     if (rst_pix) begin
       pixel_valid_q <= '0;
     end else begin
-      pixel_valid_q <= {pixel_valid_q[OUTPUT_STAGE-1] & ~rst_pix_early,
-                        pixel_valid_q[OUTPUT_STAGE-2:WINDOW_STAGE+1], window_valid};
+      pixel_valid_q <= {pixel_valid_q[OUTPUT_STAGE-1:WINDOW_STAGE+1], window_valid};
     end
   end
 
@@ -533,12 +532,26 @@ module blanding_tnr
     end
   end
 
+  // Output hold in reset
+  // The output register is on the gated clock, which need not run on the
+  // edge that raises the reset (at power-up its gate can open a cycle
+  // later), so a free-running register holds the stream low from the first
+  // cycle of a pixel reset.
+  logic bayer_hold_q;
+  logic bayer_valid;
+
+  always_ff @(posedge clk_pix) begin
+    bayer_hold_q <= rst_pix_early;
+  end
+
+  assign bayer_valid = pixel_valid_q[OUTPUT_STAGE] & ~bayer_hold_q;
+
   // The side band has no reset, so it is qualified by the valid bit to keep
   // tuser and tlast known after a reset.
-  assign m_bayer_tvalid = pixel_valid_q[OUTPUT_STAGE];
+  assign m_bayer_tvalid = bayer_valid;
   assign m_bayer_tdata  = bayer;
-  assign m_bayer_tuser  = pixel_valid_q[OUTPUT_STAGE] & first_q[OUTPUT_STAGE];
-  assign m_bayer_tlast  = pixel_valid_q[OUTPUT_STAGE] & last_q[OUTPUT_STAGE];
+  assign m_bayer_tuser  = bayer_valid & first_q[OUTPUT_STAGE];
+  assign m_bayer_tlast  = bayer_valid & last_q[OUTPUT_STAGE];
 
   tnr_white_fifo u_white_fifo (
     .clk_pix        (clk_pix),
