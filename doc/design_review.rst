@@ -300,8 +300,9 @@ The table gives every finding.
        edge E + 3 into logic that was already in reset. A previous-white start taken there was lost from
        the pairing.
      - serious
-     - The reset synchronizer gives an early copy that clears the four outputs on the edge that raises
-       the reset, and no register request is taken on that edge.
+     - The reset synchronizer gives an early copy of the reset. It clears ``s_prev_tready``,
+       ``m_white_tvalid`` and ``reg_ack`` on the edge that raises the reset, a free-running register
+       fed by it holds the Bayer stream low, and no register request is taken on that edge.
      - ``+test=overlap``, frames 12, 14 and 17, and the reset windows of every run, which start at E + 3
      - passes. Before the fix each of the four outputs was seen high at E + 3, and frames 14 and 15 lost
        their pairing.

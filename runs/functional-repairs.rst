@@ -69,12 +69,13 @@ that cleared on the first edge at which the internal reset was high, one
 edge after it rose, so a transfer could complete at E + 3 into logic that
 was being reset. ``tnr_reset_sync`` now also gives ``rst_early``, high from
 the edge before ``rst`` rises until ``rst`` falls. ``ready_q`` of the
-previous-white port, ``out_valid`` of the white FIFO, the Bayer output's
-valid bit and ``ack_q`` clear on it, and no register request is taken on
-the edge that starts a register reset. The Bayer valid bit is on the gated
-clock, which runs whenever that bit is set. A transfer at E + 2 still
-completes, and its beat is lost in the reset. A previous-white start taken
-there is counted by the repair of DR-26 (frame 17 of the run).
+previous-white port, ``out_valid`` of the white FIFO and ``ack_q`` clear
+on it, and no register request is taken on the edge that starts a register
+reset. The Bayer output's valid bit is on the gated clock, so a free-running
+register ``bayer_hold_q``, loaded from ``rst_early``, masks the Bayer
+stream instead (section 4 gives why). A transfer at E + 2 still completes,
+and its beat is lost in the reset. A previous-white start taken there is
+counted by the repair of DR-26 (frame 17 of the run).
 
 **Abandon on the start beat (DR-25).** A ``tuser`` beat with ``tlast`` is a
 line error on the start beat, so the abandon and the start come in one
@@ -116,7 +117,28 @@ four-state check                 (not run)            pass
 The gate simulation of the final netlist and the layout come from the clean
 build of release 1.2 (runs/release-build.rst, section 19).
 
-4. What was not done
+4. The Bayer output on the final netlist
+---------------------------------------
+
+The first repair cleared the Bayer output's valid bit itself on the edge
+that raises the reset. The first clean build of the repaired RTL (runs.csv
+run 101) passed every check of sign-off except the gate simulation of its
+final netlist, where every run failed from the third random start:
+
+.. code-block:: text
+
+   fail final/test=workload: fails from seed3: BENCH FAIL, after: ERROR 2.778 ns:
+        m_bayer_tvalid high at edge 4, E+3 of the pixel reset: a Bayer beat left
+
+The bit is on the gated clock. From a random start the root gate's enable
+register can be low at power-up, so the gated clock has no edge at E + 2
+and the bit keeps its random value until E + 3. In operation the gate is
+open whenever the bit is set, which is why the RTL and the synthesized
+netlist passed. Commit 0113f9c drops that clear and masks the stream with
+``bayer_hold_q`` on the free clock, which is loaded at E + 2 from any
+start.
+
+5. What was not done
 --------------------
 
 The edge numbers of the cases differ from those of the first report of the

@@ -99,3 +99,6 @@ run,id,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,note
 98,overlap-on-release-1.1,1d4eb13,signoff,,,,,,,"signoff run --only design,bench on the new +test=overlap with release 1.1's RTL (b85b348): bench FAIL, 8 of 12 runs pass; overlap fails in each of its four cases (frame 9 discarded after a resize in the blanking; m_bayer_tvalid, m_white_tvalid, s_prev_tready and reg_ack high at E+3 of a reset; frame 5 with history after a tlast on its start beat; no prev_underrun for frame 0 after two pixel resets), and resets, parked and resync fail on the outputs now judged from E+3 (runs/functional-repairs.rst)"
 99,repairs-bench,cb3ff22,signoff,,,,,,,"signoff run --only design,bench,coverage,mutants on the repaired RTL with the twelve runs: 4 passed (bench 16 of 16 items, coverage 3 of 3, mutants 30 and 20 drawn with no survivor); signoff run --only gatesim with the build's synthesized netlist: all 12 runs pass on it, the final netlist not yet built; make xcheck and xcheck-bad pass"
 100,build-2d29a41-stopped,2d29a41,5_route,-4.0,-9.3,25.0,0,,7498.4,"make finish THREADS=14 in a fresh clone of the repaired RTL, stopped by hand as the route started because a comment in rtl/tnr_prev_fifo.sv changed the synthesis stamp's input; figures at global route (52,464 cells); the build of the next commit repeated the same stages to the same figures"
+101,build-00ebbe7,00ebbe7,7_finish,-8.4,-8.4,8.5,0,0,7498.4,"make finish check-floorplan THREADS=14 in a fresh clone of 00ebbe7 with an empty build folder, 4,178 s; global route -4.0 ps, detailed route -18.7 ps, the ECO's sizing reached +1.1 ps on current_centre[11] to u_noise.rise_q[15] (a 62-load buffered net into the noise model's adder) and the whole-die reroute left -8.4 ps, which sign-off's slack check read too (setup/func/SS -0.008415 ns, 1 of 21,512 endpoints); floorplan checks pass"
+102,eco-margin-00ebbe7,1bb18fe,signoff,16.2,0.0,4.9,0,0,7500,"run 101's build folder, clone moved to 1bb18fe (ECO setup repair with 15 ps to spare), make signoff THREADS=14 SIGNOFF_CORES=14: stages to the route unchanged, ECO to +18.0 ps before and +16.2 ps after its reroute, hold stage +4.9 ps; sign-off FAIL with 27 passed and gatesim failed only on the final netlist from random start 3 (m_bayer_tvalid high at E+3 of the power-up reset, every run); power 34.22 mW, record pass; own checks and bad-input runs pass (clk_pix 286.7 ps and 70.4 ps, SLVT 2.5%, idle 5.8%, half rate 53.8%, static 12.0%, gated 99.5%)"
+103,build-1bb18fe-stopped,1bb18fe,6_eco,,,,,,,"make grt then make finish THREADS=14 in a fresh clone of 1bb18fe, stopped by hand in the ECO when run 102 showed the Bayer output fault; its clock-tree and global-route databases had the same md5 as run 101's"
