@@ -5,8 +5,8 @@
 # the nets that the ECO creates, so its hold repair cannot see what its new
 # clock buffers do once routed (runs.csv runs 54 and 55: -12.5 ps at FF at the
 # raw input registers after a repair to +6.8 ps). This stage times the
-# rerouted database on its own extracted parasitics, repairs hold with the
-# same 5 ps margin and lists the nets that the repair changes; the stage's
+# rerouted database on its own extracted parasitics, repairs setup by sizing
+# and hold with a 5 ps margin and lists the nets that the repairs change; the stage's
 # recipe routes them alone (flow/reroute.py) and closes the database
 # (flow/eco_close.tcl). With nothing to repair no net is listed. Ahead of
 # the repair, split clock buffers that the ECO put in series are merged
@@ -101,10 +101,20 @@ foreach item $collapsed {
 }
 puts "eco_hold: [llength $collapsed] split clock buffers in series removed"
 
-set hold_margin_ps 5
 set_routing_layers -signal [join $plan(signal_layers) -] -clock [join $plan(clock_layers) -]
 remove_fillers
 global_route -start_incremental
+
+# Setup by sizing alone
+# The ECO's whole-die route moves the clock nets too, so the clock gates'
+# enables can lose what the ECO gave them (runs.csv run 104: three gates'
+# enables from +17.1 ps to -6.6 ps). Here only the changed cells' nets are
+# routed again, with every other wire held, so a small margin serves.
+set setup_margin_ps 10
+repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -skip_buffering -skip_gate_cloning \
+  -skip_buffer_removal -skip_pin_swap -skip_last_gasp
+
+set hold_margin_ps 5
 repair_timing -hold -hold_margin $hold_margin_ps
 report_checks -path_delay min -group_path_count 4 -endpoint_path_count 1 -digits 1 -format end
 report_checks -path_delay max -group_path_count 4 -endpoint_path_count 1 -digits 1 -format end
