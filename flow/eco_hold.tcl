@@ -105,25 +105,51 @@ set_routing_layers -signal [join $plan(signal_layers) -] -clock [join $plan(cloc
 remove_fillers
 global_route -start_incremental
 
-# Setup by sizing alone
+# Setup by threshold swaps alone
 # The ECO's whole-die route moves the clock nets too, so the clock gates'
 # enables can lose what the ECO gave them (runs.csv run 104: three gates'
-# enables from +17.1 ps to -6.6 ps). Here only the changed cells' nets are
-# routed again, with every other wire held, so a small margin serves.
+# enables from +17.1 ps to -6.6 ps). A swap between threshold flavours keeps
+# the cell's outline and pins, so its nets keep their wires. Sizing here
+# sent 41 nets to the held-wire rounds, which grew to 25 nets by round 4.
 set setup_margin_ps 10
-repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -skip_buffering -skip_gate_cloning \
-  -skip_buffer_removal -skip_pin_swap -skip_last_gasp
+repair_timing -setup -setup_margin $setup_margin_ps -sequence vt_swap -repair_tns 100 -skip_last_gasp
 
 set hold_margin_ps 5
 repair_timing -hold -hold_margin $hold_margin_ps
 report_checks -path_delay min -group_path_count 4 -endpoint_path_count 1 -digits 1 -format end
 report_checks -path_delay max -group_path_count 4 -endpoint_path_count 1 -digits 1 -format end
 
+# A cell whose master changed to one of the same outline and pin shapes, at
+# the same place and on the same nets, keeps its wires.
+proc master_shapes {master} {
+  set shapes [list [$master getWidth] [$master getHeight]]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return [lsort $shapes]
+}
+
+proc kept_in_place {before inst} {
+  set name [$inst getName]
+  if {![dict exists $before $name]} { return 0 }
+  lassign [dict get $before $name] location orient master_name nets
+  lassign [signature $inst] now_location now_orient now_master now_nets
+  if {$location ne $now_location || $orient ne $now_orient || $nets ne $now_nets} { return 0 }
+  if {$master_name eq $now_master} { return 1 }
+  set old [[ord::get_db] findMaster $master_name]
+  return [expr {$old ne "NULL" && [master_shapes $old] eq [master_shapes [$inst getMaster]]}]
+}
+
 # Only new and resized cells move in the legalization.
 set locked {}
 foreach inst [[block] getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [signature $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+  if {[kept_in_place $before $inst] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -137,7 +163,7 @@ set changed 0
 foreach inst [[block] getInsts] {
   set name [$inst getName]
   if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
-  if {[dict exists $before $name] && [dict get $before $name] eq [signature $inst]} continue
+  if {[kept_in_place $before $inst]} continue
   incr changed
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -155,7 +181,7 @@ if {$changed > 0 || [llength $collapsed] > 0} {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
 } else {
-  puts "eco_hold: no hold repair needed, no net to reroute"
+  puts "eco_hold: no cell moved or resized, no net to reroute"
 }
 
 # The changed nets are routed with every other wire held (flow/reroute.py,
