@@ -109,7 +109,7 @@ global_route -start_incremental
 # The ECO's whole-die route moves the clock nets too, so the clock gates'
 # enables can lose what the ECO gave them (runs.csv run 104: three gates'
 # enables from +17.1 ps to -6.6 ps). A swap between threshold flavours keeps
-# the cell's outline and pins, so its nets keep their wires. Sizing here
+# the cell's outline and pins, so its nets need no new wires. Sizing here
 # sent 41 nets to the held-wire rounds, which grew to 25 nets by round 4.
 set setup_margin_ps 10
 repair_timing -setup -setup_margin $setup_margin_ps -sequence vt_swap -repair_tns 100 -skip_last_gasp
@@ -134,22 +134,27 @@ proc master_shapes {master} {
   return [lsort $shapes]
 }
 
-proc kept_in_place {before inst} {
+proc swapped_in_place {before inst} {
   set name [$inst getName]
   if {![dict exists $before $name]} { return 0 }
   lassign [dict get $before $name] location orient master_name nets
   lassign [signature $inst] now_location now_orient now_master now_nets
   if {$location ne $now_location || $orient ne $now_orient || $nets ne $now_nets} { return 0 }
-  if {$master_name eq $now_master} { return 1 }
+  if {$master_name eq $now_master} { return 0 }
   set old [[ord::get_db] findMaster $master_name]
   return [expr {$old ne "NULL" && [master_shapes $old] eq [master_shapes [$inst getMaster]]}]
+}
+
+proc unchanged {before inst} {
+  set name [$inst getName]
+  return [expr {[dict exists $before $name] && [dict get $before $name] eq [signature $inst]}]
 }
 
 # Only new and resized cells move in the legalization.
 set locked {}
 foreach inst [[block] getInsts] {
   set name [$inst getName]
-  if {[kept_in_place $before $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+  if {([unchanged $before $inst] || [swapped_in_place $before $inst]) && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -160,10 +165,14 @@ foreach inst $locked { $inst setPlacementStatus PLACED }
 # Nets on new, moved or resized cells lose their wires and are routed again.
 set touched [dict create]
 set changed 0
+set swapped {}
 foreach inst [[block] getInsts] {
   set name [$inst getName]
   if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
-  if {[kept_in_place $before $inst]} continue
+  if {[unchanged $before $inst]} continue
+  if {[swapped_in_place $before $inst]} {
+    lappend swapped $name [[$inst getMaster] getName]
+  }
   incr changed
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -175,15 +184,32 @@ foreach item $collapsed {
   set net [lindex $item 0]
   dict set touched [$net getName] $net
 }
-if {$changed > 0 || [llength $collapsed] > 0} {
-  puts "eco_hold: $changed cells new or changed, [dict size $touched] nets to reroute"
-  foreach net [dict values $touched] {
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+# The router's callbacks take the wires off every net of a swapped cell in
+# this session. When swaps are all that changed, they are made again on a
+# fresh copy of the ECO's database, which has no callbacks and keeps every
+# wire, and that copy is the edit with no net to reroute.
+if {$changed > 0 && $changed * 2 == [llength $swapped] && [llength $collapsed] == 0} {
+  puts "eco_hold: $changed threshold swaps, made on a copy of the ECO's database, no net to reroute"
+  set copy [odb::dbDatabase_create]
+  odb::read_db $copy [file join $::env(BUILD) 6_eco.odb]
+  set copy_block [[$copy getChip] getBlock]
+  foreach {name master} $swapped {
+    [$copy_block findInst $name] swapMaster [$copy findMaster $master]
   }
+  set out [open [file join $::env(BUILD) 6_eco_hold_nets.txt] w]
+  close $out
+  odb::write_db $copy [file join $::env(BUILD) 6_eco_hold_edit.odb]
 } else {
-  puts "eco_hold: no cell moved or resized, no net to reroute"
-}
+  if {$changed > 0 || [llength $collapsed] > 0} {
+    puts "eco_hold: $changed cells new or changed, [dict size $touched] nets to reroute"
+    foreach net [dict values $touched] {
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+  } else {
+    puts "eco_hold: no hold repair needed, no net to reroute"
+  }
 
-# The changed nets are routed with every other wire held (flow/reroute.py,
-# flow/reroute.tcl), and flow/eco_close.tcl fills, saves and extracts.
-write_reroute 6_eco_hold $touched
+  # The changed nets are routed with every other wire held (flow/reroute.py,
+  # flow/reroute.tcl), and flow/eco_close.tcl fills, saves and extracts.
+  write_reroute 6_eco_hold $touched
+}
