@@ -71,6 +71,15 @@ puts "eco: $delayed clock buffers ahead of late-enabled gates"
 set hold_margin_ps 15
 repair_timing -hold -hold_margin $hold_margin_ps
 
+# Slew after the hold buffers
+# A hold buffer can hang a far load on a weak driver's net, whose extracted
+# parasitics then no longer fit it (runs.csv run 107: a raw-line flop's QN
+# net, with a hold buffer 60 um from the flop and an AO21 73 um away, at
+# 355.7 ps against 320 ps). Slew is repaired again on placement estimates.
+estimate_parasitics -placement
+repair_design -slew_margin $plan(slew_margin_percent)
+report_check_types -max_slew -max_capacitance -violators
+
 # Only new and resized cells move in the legalization.
 set locked {}
 foreach inst [[block] getInsts] {
