@@ -105,6 +105,40 @@ set_routing_layers -signal [join $plan(signal_layers) -] -clock [join $plan(cloc
 remove_fillers
 global_route -start_incremental
 
+# Early clock leaves
+# The ECO's whole-die route moves clock wires too, and a gate clone with
+# one or two flops can end up alone ahead of the rest (runs.csv run 107:
+# two u_spatial.centre_3q flops behind ICGx1 clones at 206.8 ps, the next
+# sink at 212.8 ps and the latest at 288.2 ps, 81.5 ps of skew against the
+# specification's 80 ps). A leaf driver of clk_pix whose sinks all arrive
+# more than 75 ps before the latest sink is swapped to the RVT flavour of
+# its cell, which keeps its outline and pins and adds a few picoseconds.
+# Arrivals here carry the 5% late derate of the SDC, so the bound is
+# scaled by it.
+set skew_bound_ps [expr {75.0 * 1.05}]
+set leaves [dict create]
+set latest 0.0
+foreach pin [all_registers -clock_pins] {
+  if {[get_full_name [get_property $pin clocks]] ne "clk_pix"} continue
+  set arrival [get_property $pin arrival_max_rise]
+  set latest [expr {max($latest, $arrival)}]
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter direction==output]
+  dict lappend leaves [get_full_name [get_cells -of_objects $driver]] $arrival
+}
+set trimmed 0
+dict for {name arrivals} $leaves {
+  if {[tcl::mathfunc::max {*}$arrivals] >= $latest - $skew_bound_ps} continue
+  set inst [[block] findInst $name]
+  set master [[$inst getMaster] getName]
+  set slow [[ord::get_db] findMaster [regsub {_(SL|L)$} $master _R]]
+  if {$slow eq "NULL" || [$slow getName] eq $master} continue
+  puts [format "eco_hold: %s %s to %s, sinks from %.1f ps, latest sink %.1f ps" \
+    $name $master [$slow getName] [tcl::mathfunc::min {*}$arrivals] $latest]
+  replace_cell $name [$slow getName]
+  incr trimmed
+}
+puts "eco_hold: $trimmed early clock leaves swapped to RVT"
+
 # Setup by threshold swaps alone
 # The ECO's whole-die route moves the clock nets too, so the clock gates'
 # enables can lose what the ECO gave them (runs.csv run 104: three gates'
