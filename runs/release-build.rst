@@ -446,3 +446,57 @@ check it after, so a run that falls back can pass with a hold miss (run
 free clock's four root stages leave its side about 17 ps late on the
 routed database (runs/clock-structure.rst, section 6), which the 80 ps
 skew target absorbs with 10.0 ps to spare.
+
+19. Release 1.2 build
+---------------------
+
+Release 1.2 carries the four functional repairs of runs/functional-repairs.rst
+and changes the two ECO stages. The first clean build of the repaired RTL
+(runs.csv run 101) ended at -8.4 ps of setup after the ECO's whole-die
+reroute, because the ECO had sized its worst path to +1.1 ps only. Commit
+1bb18fe gives the ECO's setup repair a 15 ps margin, as its hold repair
+has (run 102: +16.2 ps). That build's final netlist then failed the gate
+simulation from a random start on the Bayer output, which commit 0113f9c
+holds low with a register on the free clock (runs/functional-repairs.rst,
+section 4).
+
+``make finish check-floorplan THREADS=14`` in a fresh clone of 0113f9c with
+an empty build folder (run 104) took 3,870 s:
+
+============================  =========  =============================================
+Stage                         Time       Result
+============================  =========  =============================================
+Synthesis                     31 s
+Floorplan, grid               117 s
+Placement                     261 s
+Clock tree                    226 s
+Global route                  327 s      52,183 cells, no overflow, +0.2 ps
+Detailed route                1,168 s    +10.7 ps, hold +7.3 ps
+ECO                           1,300 s    sizing to +17.1 ps, whole-die reroute to
+                                         0 violations, then -6.6 ps
+Hold stage                    158 s      nothing to repair
+Finish                        282 s      GDS, views, SPEF
+============================  =========  =============================================
+
+The whole-die reroute moves the clock nets too, and three clock gates'
+enables (``_55334_``, ``_55333_``, ``_55362_``) lost up to 23.7 ps. The
+hold stage reroutes only the nets that it changes, so it now mends setup
+as well, by threshold swaps alone, which keep every cell's outline and pin
+shapes. Two attempts on run 104's database failed first. Sizing in the
+hold stage (commit 17b0497, run 105) sent 41 nets to the held-wire rounds,
+which did not converge (41, 18, 17 and 25 nets) and fell back to the
+whole-die route, where the run was stopped. Swaps alone (commit 6625fbf,
+run 106) reached +22.0 ps, but the router's callbacks in the stage's
+session took the wires off the 50 nets of the 19 swapped cells, and
+sign-off found them open. Commit 13de64e makes the swaps on a fresh copy of
+the ECO's database, which has no callbacks, when swaps are all that the
+stage changed.
+
+The release build (run 107) is run 104's build folder with its clone moved
+to commit 13de64e, where ``make signoff THREADS=14 SIGNOFF_CORES=14`` found
+every stage up to the ECO unchanged by content and ran the hold stage (186
+s: 19 swaps, setup +14.4 ps, hold +9.6 ps, no net rerouted), the finish,
+the sign-off run and the project's checks. No stage input of synthesis to
+the ECO differs between 0113f9c and 13de64e, and the runs of this release
+repeated those stages exactly: the clock-tree and global-route databases of
+runs 101 and 103 had the same md5.

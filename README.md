@@ -22,9 +22,13 @@ and the placed picture of run 9 is runs/layout_place.png.
 and F of the frame that started it, the handshake outputs are low from the first cycle of a reset, an
 abandon on a frame's start beat counts against that frame, and frame starts lost in pixel resets are
 counted over any number of resets. The new run `+test=overlap` failed on release 1.1's RTL in each of the
-four cases and passes on the repaired RTL, with all twelve runs, coverage and mutants passing and every run
-passing on the synthesized netlist. The layout figures below are still those of release 1.1 (RTL of
-b85b348); the clean build of the repaired RTL has not yet completed.
+four cases and passes on the repaired RTL, with all twelve runs, coverage and mutants passing (runs 98 and
+99). The clean builds of the repaired RTL have not yet been signed off (runs/release-build.rst, section
+19): the latest whole sign-off run (run 107) passed every check but electrical, where one net that an ECO
+hold buffer stretched reached 355.7 ps against 320 ps at 14 pins, and its own checks failed on `clk_pix`
+skew (81.5 ps against 80 ps). The ECO now repairs slew again after its hold buffers, and the hold stage
+delays early clock leaves by threshold swaps; the build of those changes (run 108) is not finished. The
+layout figures below are still those of release 1.1 (RTL of b85b348).
 
 **Sign-off status.** Release 1.1 is signed off and meets every target of the specification. Run 95 was one
 uninterrupted `make signoff THREADS=14 SIGNOFF_CORES=14` in a fresh clone of commit b85b348 with an empty
