@@ -492,11 +492,17 @@ sign-off found them open. Commit 13de64e makes the swaps on a fresh copy of
 the ECO's database, which has no callbacks, when swaps are all that the
 stage changed.
 
-The release build (run 107) is run 104's build folder with its clone moved
-to commit 13de64e, where ``make signoff THREADS=14 SIGNOFF_CORES=14`` found
-every stage up to the ECO unchanged by content and ran the hold stage (186
-s: 19 swaps, setup +14.4 ps, hold +9.6 ps, no net rerouted), the finish,
-the sign-off run and the project's checks. No stage input of synthesis to
-the ECO differs between 0113f9c and 13de64e, and the runs of this release
-repeated those stages exactly: the clock-tree and global-route databases of
-runs 101 and 103 had the same md5.
+Run 107 is run 104's build folder with its clone moved to commit 13de64e,
+where ``make signoff THREADS=14 SIGNOFF_CORES=14`` found every stage up to
+the ECO unchanged by content and ran the hold stage (186 s: 19 swaps, setup
++14.4 ps, hold +9.6 ps, no net rerouted), the finish, the sign-off run and
+the project's checks. Sign-off failed on electrical alone: the ECO's hold
+buffer ``hold17601`` on the scan input behind
+``u_raw_lines.u_raw_line1.word[145]`` left that flop's QN net, 73 um long,
+at 355.7 ps against 320 ps at 14 pins, and nothing after the ECO repaired
+slew. The project's physical check failed on ``clk_pix`` skew, 81.5 ps
+against 80 ps: two ``u_spatial.centre_3q`` flops behind ICGx1 clones
+arrived at 206.8 ps, 6 ps ahead of every other sink. Both gate simulations
+passed. Commit f793232 repairs slew again after the ECO's hold repair, and
+commit 406a9da swaps early clock leaves to RVT in the hold stage (on a
+scratch copy of run 107's ECO database: three leaves, skew 74.0 ps).
