@@ -148,7 +148,33 @@ puts "eco_hold: $trimmed early clock leaves swapped to RVT"
 set setup_margin_ps 10
 repair_timing -setup -setup_margin $setup_margin_ps -sequence vt_swap -repair_tns 100 -skip_last_gasp
 
+# Hold by threshold swaps first
+# A hold buffer moves its neighbours and sends their nets to the held-wire
+# rounds (runs.csv run 108: 7 buffers at the line macros' write data gave
+# 76 nets). The driver of a hold endpoint within the margin is swapped to
+# its RVT flavour instead, where its setup slack is 20 ps or more, and
+# buffers mend only what is left.
 set hold_margin_ps 5
+set endpoints {}
+foreach path [find_timing_paths -path_delay min -slack_max $hold_margin_ps -group_path_count 500 -endpoint_path_count 1] {
+  lappend endpoints [get_full_name [get_property $path endpoint]]
+}
+set slowed 0
+foreach endpoint $endpoints {
+  set driver [get_pins -of_objects [get_nets -of_objects [get_pins $endpoint]] -filter direction==output]
+  if {[llength $driver] != 1} continue
+  set cell [get_cells -of_objects $driver]
+  set inst [[block] findInst [get_full_name $cell]]
+  if {$inst eq "NULL"} continue
+  set master [[$inst getMaster] getName]
+  set slow [[ord::get_db] findMaster [regsub {_(SL|L)$} $master _R]]
+  if {$slow eq "NULL" || [$slow getName] eq $master} continue
+  set setup_slack [get_property $driver slack_max]
+  if {![string is double -strict $setup_slack] || $setup_slack < 20.0} continue
+  replace_cell [$inst getName] [$slow getName]
+  incr slowed
+}
+puts "eco_hold: $slowed hold drivers swapped to RVT"
 repair_timing -hold -hold_margin $hold_margin_ps
 report_checks -path_delay min -group_path_count 4 -endpoint_path_count 1 -digits 1 -format end
 report_checks -path_delay max -group_path_count 4 -endpoint_path_count 1 -digits 1 -format end
@@ -234,6 +260,12 @@ if {$changed > 0 && $changed * 2 == [llength $swapped] && [llength $collapsed] =
   close $out
   odb::write_db $copy [file join $::env(BUILD) 6_eco_hold_edit.odb]
 } else {
+  # The callbacks also took the wires off every net of a swapped cell.
+  foreach net [[block] getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    dict set touched [$net getName] $net
+  }
   if {$changed > 0 || [llength $collapsed] > 0} {
     puts "eco_hold: $changed cells new or changed, [dict size $touched] nets to reroute"
     foreach net [dict values $touched] {
