@@ -148,6 +148,63 @@ puts "eco_hold: $trimmed early clock leaves swapped to RVT"
 set setup_margin_ps 10
 repair_timing -setup -setup_margin $setup_margin_ps -sequence vt_swap -repair_tns 100 -skip_last_gasp
 
+# Slew by threshold swaps
+# A weak driver's long net can exceed the slew limit once the ECO's whole-die
+# route has placed its wire (runs.csv run 109: the QN net of
+# u_raw_lines.u_raw_line1.word[145], 73 um to an AO21, at 370.9 ps against
+# 320 ps). The driver of each violating pin takes its SLVT flavour, whose
+# stronger drive keeps the outline and pins.
+set slew_file [file join $::env(BUILD) reports 6_eco_hold_slew.rpt]
+sta::redirect_file_begin $slew_file
+report_check_types -max_slew -violators
+sta::redirect_file_end
+set in [open $slew_file]
+set slew_report [read $in]
+close $in
+set strengthened 0
+foreach line [split $slew_report "\n"] {
+  if {![string match "*VIOLATED*" $line]} continue
+  set pin [get_pins -quiet [string map {\[ \\\[ \] \\\]} [lindex [split [string trim $line]] 0]]]
+  if {[llength $pin] != 1} continue
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter direction==output]
+  if {[llength $driver] != 1} continue
+  set cell [get_cells -of_objects $driver]
+  set master [get_property $cell ref_name]
+  set fast [regsub {_(L|R)$} $master _SL]
+  if {$fast eq $master || [[ord::get_db] findMaster $fast] eq "NULL"} continue
+  puts "eco_hold: [get_full_name $cell] $master to $fast for the slew at [get_full_name $pin]"
+  replace_cell $cell $fast
+  incr strengthened
+}
+puts "eco_hold: $strengthened slew drivers swapped to SLVT"
+
+# Where the swap is not enough, the driver takes the next drive strength,
+# one site wider, and its nets are routed again.
+sta::redirect_file_begin $slew_file
+report_check_types -max_slew -violators
+sta::redirect_file_end
+set in [open $slew_file]
+set slew_report [read $in]
+close $in
+set upsized 0
+foreach line [split $slew_report "\n"] {
+  if {![string match "*VIOLATED*" $line]} continue
+  set pin [get_pins -quiet [string map {\[ \\\[ \] \\\]} [lindex [split [string trim $line]] 0]]]
+  if {[llength $pin] != 1} continue
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter direction==output]
+  if {[llength $driver] != 1} continue
+  set cell [get_cells -of_objects $driver]
+  set master [get_property $cell ref_name]
+  if {![regexp {^(.*x)(\d+)(_ASAP7_.*)$} $master -> head strength tail]} continue
+  set larger "$head[expr {$strength + 1}]$tail"
+  if {[[ord::get_db] findMaster $larger] eq "NULL"} continue
+  puts "eco_hold: [get_full_name $cell] $master to $larger for the slew at [get_full_name $pin]"
+  replace_cell $cell $larger
+  incr upsized
+}
+puts "eco_hold: $upsized slew drivers upsized"
+report_check_types -max_slew -violators
+
 # Hold by threshold swaps first
 # A hold buffer moves its neighbours and sends their nets to the held-wire
 # rounds (runs.csv run 108: 7 buffers at the line macros' write data gave
@@ -164,14 +221,12 @@ foreach endpoint $endpoints {
   set driver [get_pins -of_objects [get_nets -of_objects [get_pins $endpoint]] -filter direction==output]
   if {[llength $driver] != 1} continue
   set cell [get_cells -of_objects $driver]
-  set inst [[block] findInst [get_full_name $cell]]
-  if {$inst eq "NULL"} continue
-  set master [[$inst getMaster] getName]
-  set slow [[ord::get_db] findMaster [regsub {_(SL|L)$} $master _R]]
-  if {$slow eq "NULL" || [$slow getName] eq $master} continue
+  set master [get_property $cell ref_name]
+  set slow [regsub {_(SL|L)$} $master _R]
+  if {$slow eq $master || [[ord::get_db] findMaster $slow] eq "NULL"} continue
   set setup_slack [get_property $driver slack_max]
   if {![string is double -strict $setup_slack] || $setup_slack < 20.0} continue
-  replace_cell [$inst getName] [$slow getName]
+  replace_cell $cell $slow
   incr slowed
 }
 puts "eco_hold: $slowed hold drivers swapped to RVT"
@@ -226,12 +281,18 @@ foreach inst $locked { $inst setPlacementStatus PLACED }
 set touched [dict create]
 set changed 0
 set swapped {}
+set placed {}
+set created 0
 foreach inst [[block] getInsts] {
   set name [$inst getName]
   if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
   if {[unchanged $before $inst]} continue
   if {[swapped_in_place $before $inst]} {
     lappend swapped $name [[$inst getMaster] getName]
+  } elseif {[dict exists $before $name]} {
+    lappend placed $name [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]
+  } else {
+    incr created
   }
   incr changed
   foreach iterm [$inst getITerms] {
@@ -248,15 +309,35 @@ foreach item $collapsed {
 # this session. When swaps are all that changed, they are made again on a
 # fresh copy of the ECO's database, which has no callbacks and keeps every
 # wire, and that copy is the edit with no net to reroute.
-if {$changed > 0 && $changed * 2 == [llength $swapped] && [llength $collapsed] == 0} {
-  puts "eco_hold: $changed threshold swaps, made on a copy of the ECO's database, no net to reroute"
+# Cells that were resized or moved, with no cell added, are changed on the
+# copy as well, and only their nets lose their wires there.
+if {$changed > 0 && $created == 0 && [llength $collapsed] == 0} {
   set copy [odb::dbDatabase_create]
   odb::read_db $copy [file join $::env(BUILD) 6_eco.odb]
   set copy_block [[$copy getChip] getBlock]
+  foreach inst [$copy_block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} { odb::dbInst_destroy $inst }
+  }
   foreach {name master} $swapped {
     [$copy_block findInst $name] swapMaster [$copy findMaster $master]
   }
+  set reroute [dict create]
+  foreach {name master location orient} $placed {
+    set inst [$copy_block findInst $name]
+    if {[[$inst getMaster] getName] ne $master} { $inst swapMaster [$copy findMaster $master] }
+    $inst setOrient $orient
+    $inst setLocation {*}$location
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} { dict set reroute [$net getName] $net }
+    }
+  }
+  foreach net [dict values $reroute] {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  puts "eco_hold: [expr {[llength $swapped] / 2}] threshold swaps and [expr {[llength $placed] / 4}] resized or moved cells made on a copy of the ECO's database, [dict size $reroute] nets to reroute"
   set out [open [file join $::env(BUILD) 6_eco_hold_nets.txt] w]
+  foreach name [lsort [dict keys $reroute]] { puts $out $name }
   close $out
   odb::write_db $copy [file join $::env(BUILD) 6_eco_hold_edit.odb]
 } else {
