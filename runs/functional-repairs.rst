@@ -114,8 +114,9 @@ gate simulation, synthesized     (not run)            12 of 12 runs pass
 four-state check                 (not run)            pass
 ===============================  ===================  =====================
 
-The gate simulation of the final netlist and the layout come from the clean
-build of release 1.2 (runs/release-build.rst, section 19).
+On the final netlist of release 1.2 (runs.csv run 109) all twelve runs
+passed from three random starts and from all ones, as on the synthesized
+netlist (runs/release-build.rst, section 20).
 
 4. The Bayer output on the final netlist
 ---------------------------------------

@@ -506,3 +506,46 @@ arrived at 206.8 ps, 6 ps ahead of every other sink. Both gate simulations
 passed. Commit f793232 repairs slew again after the ECO's hold repair, and
 commit 406a9da swaps early clock leaves to RVT in the hold stage (on a
 scratch copy of run 107's ECO database: three leaves, skew 74.0 ps).
+
+20. Release 1.2 build, sign-off and views
+-----------------------------------------
+
+The release build folder is a copy of run 104's, moved through three
+commits (runs 108 and 109). At f793232 the ECO (1,480 s) repaired setup to
++17.1 ps, hold and slew again after the hold buffers (4 buffers on 2 nets),
+and its whole-die reroute left +2.2 ps of setup and -0.5 ps of hold. The
+hold stage of 406a9da stopped on a net of a swapped cell left without a
+wire, and that of f08512c swapped 27 cells with no net rerouted (+11.8 ps,
++5.2 ps, ``clk_pix`` skew 73.8 ps), but sign-off found the QN net of
+``u_raw_lines.u_raw_line1.word[145]`` at 370.9 ps against 320 ps, so the
+run was stopped. At fbe50d6 the hold stage (292 s) swapped 3 early clock
+leaves to RVT, 4 slew drivers to SLVT and 3 setup drivers, upsized
+``word[145]`` to SDFHx2, swapped 21 hold drivers to RVT, and rerouted the
+upsized flop's 5 nets in one round with every other wire held.
+
+The whole sign-off run of run 109 ended::
+
+    SIGNOFF PASS blanding_tnr: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The table gives the main figures against release 1.1's build.
+
+===============================  ===================  ===================
+Figure                           Release 1.1 (run 95) Release 1.2 (run 109)
+===============================  ===================  ===================
+setup, func, SS                  +17.0 ps             +11.8 ps
+hold, FF (func, shift)           +10.7 ps             +5.3 ps, +5.1 ps
+worst slew, SS                   307.8 ps             317.3 ps
+clock-pin slew, TT               37.9 ps              37.0 ps
+clk_pix port-register skew       23.4 ps              27.0 ps
+clk_pix insertion, skew          277.6 ps, 70.0 ps    286.3 ps, 73.8 ps
+static IR drop, VDD and VSS      1.14%, 0.90%         0.99%, 0.81%
+cells placed                     52,273               52,211
+sign-off power, TT               34.19 mW             34.25 mW
+===============================  ===================  ===================
+
+Gate simulation passed all twelve runs on both netlists from three random
+starts and from all ones, ``+test=overlap`` among them. The release run
+(run 110) and the views (run 111: VIEWS PASS, Liberty within 2.9 ps of flat
+timing at WC, 2.1 ps at TC and 1.7 ps at BC, all on ``m_white_tvalid``
+clock to output; ``make picture``: 52,211 cells, 969 tree cells) ran on
+the same build.

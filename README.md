@@ -11,35 +11,35 @@ doc/interface.rst, the integration notes doc/integration.rst and the design revi
 
 ![Final layout: macros, cells by unit and the clk_pix tree](runs/layout_final.png)
 
-The picture is the final database of run 95 (`make signoff` at commit b85b348, the clean build of release
-1.1), drawn by `make picture` (scripts/layout_final.py, run 97): the six line-buffer macros, the standard cells
+The picture is the final database of run 109 (the build of release 1.2 at commit fbe50d6), drawn by
+`make picture` (scripts/layout_final.py, run 111): the six line-buffer macros, the standard cells
 coloured by the unit that holds them, and the `clk_pix` tree from its buffers and gates to their loads. The
 placed database with its clock tree of an earlier build is runs/layout_cts.png (drawn by the same scripts),
 and the placed picture of run 9 is runs/layout_place.png.
 
-**Release 1.2 in progress.** The RTL at the top of main carries four functional repairs found in release
-1.1 (doc/design_review.rst, DR-23 to DR-26; runs/functional-repairs.rst): the frame period runs on the L
-and F of the frame that started it, the handshake outputs are low from the first cycle of a reset, an
+**Sign-off status.** Release 1.2 carries four functional repairs found in release 1.1
+(doc/design_review.rst, DR-23 to DR-26; runs/functional-repairs.rst): the frame period runs on the L and
+F of the frame that started it, the handshake outputs are low from the first cycle of a reset, an
 abandon on a frame's start beat counts against that frame, and frame starts lost in pixel resets are
 counted over any number of resets. The new run `+test=overlap` failed on release 1.1's RTL in each of the
-four cases and passes on the repaired RTL, with all twelve runs, coverage and mutants passing (runs 98 and
-99). The clean builds of the repaired RTL have not yet been signed off (runs/release-build.rst, section
-19): the latest whole sign-off run (run 107) passed every check but electrical, where one net that an ECO
-hold buffer stretched reached 355.7 ps against 320 ps at 14 pins, and its own checks failed on `clk_pix`
-skew (81.5 ps against 80 ps). The ECO now repairs slew again after its hold buffers, and the hold stage
-delays early clock leaves by threshold swaps; the build of those changes (run 108) is not finished. The
-layout figures below are still those of release 1.1 (RTL of b85b348).
+four cases and passes on the repaired RTL and on both netlists. The build was made in steps in one build
+folder and a copy of it, each stage redone only where its inputs' content changed: synthesis to the detailed route from an
+empty folder at commit 0113f9c (run 104), the ECO at f793232 (run 108), and the hold stage, the finish, the
+whole sign-off run and the project's checks at fbe50d6 by `make signoff THREADS=14 SIGNOFF_CORES=14` (run
+109; runs/release-build.rst, sections 19 and 20). No input of synthesis to the route differs between those
+commits and this one, but no single uninterrupted `make signoff` of this commit from an empty folder was
+run. The sign-off run ended **SIGNOFF PASS** (28 passed; lock, frozen, antenna, rebuilt, levels and faults
+not applicable), the project's own checks and their bad-input runs passed, and the release run on that
+build (run 110, with the locked limits compared) ended **@@RELEASE@@**. `make views` read every view back
+with VIEWS PASS, and the Liberty lies within 2.9 ps of flat timing (run 111). signoff/pending is empty.
 
-**Sign-off status.** Release 1.1 is signed off and meets every target of the specification. Run 95 was one
-uninterrupted `make signoff THREADS=14 SIGNOFF_CORES=14` in a fresh clone of commit b85b348 with an empty
-build folder: every stage from synthesis to GDS, the ECO and the hold stage included, in 1 h 26 min 18 s
-(runs/release-build.rst, section 15). Its whole sign-off run ended **SIGNOFF PASS** (28 checks passed; lock,
-frozen, antenna, rebuilt, levels and faults not applicable: the build's clone has no locked limits beside it,
-the configuration freezes nothing and lists no fault, and the kit has no antenna rules), the project's own
-checks and their bad-input runs passed, and `make signoff` exited 0. The release run on that build (run 96,
-`signoff run signoff/blanding_tnr.toml --release` from this checkout, where `lock` compares the locked
-limits) ended **SIGNOFF PASS** under the release bars, and `make views` read every view back with VIEWS PASS
-(run 97). signoff/pending is empty.
+The ECO's whole-die reroute moves clock and signal wires by tens of picoseconds, which the first builds of
+the repaired RTL showed as setup misses at clock-gate enables, a 81.5 ps `clk_pix` skew and one 370.9 ps
+net (runs 101 to 108). The ECO now repairs setup with 15 ps to spare and slew again after its hold
+buffers, and the hold stage, which times the rerouted database, mends setup, hold, slew and early clock
+leaves by threshold swaps (a drive-strength step where a swap is not enough). A swap keeps the cell's
+outline and pins, so it is made on a fresh copy of the ECO's database, whose wires stay, and only resized
+cells' nets are routed again.
 
 Release 1.1 rebuilt the `clk_pix` tree (runs/clock-structure.rst). Every clock gate is cloned to drive one
 compact group of flops directly, ungated flops get a matched stage, and the tree builder works only on the
@@ -63,40 +63,40 @@ DR-22). The die outline is 255.366 x 171.720 um (43,851 um2), with a core of 251
 ## Targets and results
 
 The table gives each target of the specification against the latest measured figure, with the run that
-made it. Sign-off figures come from run 95 (`make signoff` at commit b85b348; the whole `signoff run` on the
-final database), the project's own checks from the same run on the same database with its SPEF, and the
-views from run 97 (`make views` on that build). Release 1.0's figures (run 86) are in brackets where they
-differ in a way that matters.
+made it. Sign-off figures come from run 109 (the whole `signoff run` on the final database of release
+1.2), the project's own checks from the same run on the same database with its SPEF, and the views from
+run 111 (`make views` on that build). Release 1.1's figures are given where they differ in a way that
+matters.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| Throughput | 1 pixel a cycle | 1.0000 | sign-off bench, run 95 | met |
-| Latency past two line periods | at most 48 cycles, fixed | 24, same for every pixel | sign-off bench and goals, run 95 | met |
-| Output bit-exact against the model | every compared beat | all eleven runs pass | sign-off bench, run 95 | met |
-| Gate simulation, synthesized and final netlists | every run passes | 22 of 22 items | sign-off gatesim, run 95 | met |
-| Size | about 35,000 cells with scan (ceiling 70,000) | 34,661 synthesized, 52,273 placed with the flow's buffers | sign-off size and placement, run 95 | within the ceiling |
-| Line and branch coverage | at least 90% each | 100% of lines, 99.4% of branches | sign-off coverage, run 95 | met |
-| Mutants | 26 of 30, 14 of 20 in control | 100% and 100% | sign-off mutants, run 95 | met |
-| Setup, both modes, SS | no negative slack | +17.0 ps (func), +615.0 ps (shift); +16.7 ps on the routed database before the ECO | sign-off slack, run 95 | met |
-| Hold, both modes, SS and FF | no negative slack | +10.7 ps at FF (func and shift), +49.6 ps at SS (func) | sign-off slack, run 95 | met |
-| Clock-pin slew at TT | at most 60 ps | 37.9 ps at most (50.2 ps) | sign-off clocks, run 95 | met |
-| Port-register skew, clk_pix | within 5% of the period (46.3 ps) | 23.4 ps at SS (36.0 ps) | sign-off clocks, run 95 | met |
-| clk_pix insertion delay | at most 350 ps | 277.6 ps (364.9 ps) | scripts/physical.tcl, run 95 | met |
-| clk_pix skew | within 80 ps | 70.0 ps, enable flop and macros included (113.1 ps) | scripts/physical.tcl, run 95 | met |
-| clk_reg insertion, skew | 350 ps, 80 ps | 133.1 ps, 26.0 ps | scripts/physical.tcl, run 95 | met |
-| Root gate enable slack | at least 0 | +377.2 ps | scripts/physical.tcl, run 95 | met |
-| SLVT share | under 32% of cells | 2.4% | scripts/physical.tcl, run 95 | met |
-| Static IR drop | within 2% per rail | VDD 1.14% (7.97 mV), VSS 0.90% (6.31 mV) | sign-off ir, run 95 | met |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | met (worst slew 307.8 ps against 320 ps at SS; 321.9 ps in run 94, before the slew margin) | sign-off electrical, run 95 | met |
-| Router violations, opens, LVS | none | 0, 0 of 53,903 nets, LVS pass | sign-off routing and lvs, run 95 | met |
-| DRC | no error | 0 (258 rules of the deck ran; 58,959 markers of the deck's stock classes, which sign-off sets aside) | sign-off drc, run 95 | met |
-| Outline | die at most 43,851.5 um2 (sign-off goal) | 43,851 um2, 57.9% utilization after the flow's buffers | sign-off goals and placement, run 95 | met |
-| Full-load power | (figure) | 20.20 mW standard cells at TT (estimate; 22.74 mW); sign-off's total with the macros' model 34.19 mW | scripts/power.sh and sign-off power, run 95 | recorded |
-| Idle power | at most 15% of full load | 5.4% (1.09 mW, estimate; 4.7%) | scripts/power.sh, run 95 | met, estimate |
-| Half-rate power | at most 60% of full load | 53.6% (10.83 mW, estimate) | scripts/power.sh, run 95 | met, estimate |
-| Flops behind a clock gate | at least 95% | 99.5% (9,420 of 9,465) | scripts/power.sh, run 95 | met |
-| Static-scene spatial power | at most 20% of full motion | 12.4% (0.39 of 3.14 mW, estimate; 9.6%) | scripts/power.sh, run 95 | met, estimate |
-| Liberty against flat timing | (recorded) | at most 3.6 ps (WC), 2.6 (TC), 2.0 (BC), all on `m_white_tdata[2]` clock to output | make views, run 97 | recorded |
+| Throughput | 1 pixel a cycle | 1.0000 | sign-off bench, run 109 | met |
+| Latency past two line periods | at most 48 cycles, fixed | 24, same for every pixel | sign-off bench and goals, run 109 | met |
+| Output bit-exact against the model | every compared beat | all twelve runs pass | sign-off bench, run 109 | met |
+| Gate simulation, synthesized and final netlists | every run passes | 24 of 24 items | sign-off gatesim, run 109 | met |
+| Size | about 35,000 cells with scan (ceiling 70,000) | 34,731 synthesized, 52,211 placed with the flow's buffers | sign-off size and placement, run 109 | within the ceiling |
+| Line and branch coverage | at least 90% each | 100% of lines, 99.4% of branches | sign-off coverage, run 109 | met |
+| Mutants | 26 of 30, 14 of 20 in control | 100% and 100% | sign-off mutants, run 109 | met |
+| Setup, both modes, SS | no negative slack | +11.8 ps (func, at a clock gate's enable), +580.2 ps (shift) | sign-off slack, run 109 | met |
+| Hold, both modes, SS and FF | no negative slack | +5.3 ps at FF (func), +5.1 ps at FF (shift), +41.2 ps at SS (func) | sign-off slack, run 109 | met |
+| Clock-pin slew at TT | at most 60 ps | 37.0 ps at most | sign-off clocks, run 109 | met |
+| Port-register skew, clk_pix | within 5% of the period (46.3 ps) | 27.0 ps at SS | sign-off clocks, run 109 | met |
+| clk_pix insertion delay | at most 350 ps | 286.3 ps (release 1.1: 277.6 ps) | scripts/physical.tcl, run 109 | met |
+| clk_pix skew | within 80 ps | 73.8 ps, enable flop and macros included (release 1.1: 70.0 ps) | scripts/physical.tcl, run 109 | met |
+| clk_reg insertion, skew | 350 ps, 80 ps | 136.7 ps, 31.3 ps | scripts/physical.tcl, run 109 | met |
+| Root gate enable slack | at least 0 | +344.3 ps | scripts/physical.tcl, run 109 | met |
+| SLVT share | under 32% of cells | 2.5% | scripts/physical.tcl, run 109 | met |
+| Static IR drop | within 2% per rail | VDD 0.99% (6.92 mV), VSS 0.81% (5.70 mV) | sign-off ir, run 109 | met |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | met (worst slew 317.3 ps against 320 ps at SS; 370.9 ps in run 108, before the hold stage's slew swaps) | sign-off electrical, run 109 | met |
+| Router violations, opens, LVS | none | 0, 0 of 53,841 nets, LVS pass | sign-off routing and lvs, run 109 | met |
+| DRC | no error | 0 (258 rules of the deck ran; 58,678 markers of the deck's stock classes, which sign-off sets aside) | sign-off drc, run 109 | met |
+| Outline | die at most 43,851.5 um2 (sign-off goal) | 43,851 um2, 57.9% utilization after the flow's buffers | sign-off goals and placement, run 109 | met |
+| Full-load power | (figure) | 20.26 mW standard cells at TT (estimate); sign-off's total with the macros' model 34.25 mW | scripts/power.sh and sign-off power, run 109 | recorded |
+| Idle power | at most 15% of full load | 5.8% (1.17 mW, estimate) | scripts/power.sh, run 109 | met, estimate |
+| Half-rate power | at most 60% of full load | 53.8% (10.90 mW, estimate) | scripts/power.sh, run 109 | met, estimate |
+| Flops behind a clock gate | at least 95% | 99.5% (9,447 of 9,494) | scripts/power.sh, run 109 | met |
+| Static-scene spatial power | at most 20% of full motion | 12.4% (0.39 of 3.15 mW, estimate) | scripts/power.sh, run 109 | met, estimate |
+| Liberty against flat timing | (recorded) | at most 2.9 ps (WC), 2.1 (TC), 1.7 (BC), all on `m_white_tvalid` clock to output | make views, run 111 | recorded |
 
 The power figures are standard cells only at TT, from bench activity replayed on the routed netlist with its
 extracted SPEF (workload: the first power frame of the workload run, 56,250 cycles; idle: the 30,000 cycles
@@ -125,6 +125,8 @@ Closed:
 - The `clk_pix` tree rebuilt with cloned gates, matched stages and root-only trees (runs/clock-structure.rst:
   a diagnosis by sink population, run 89, and three attempts judged at global route, runs 90 to 92), and the
   far-sink step no longer taking a buffer's input for a sink.
+- Release 1.2's whole sign-off run SIGNOFF PASS on its final database, the project's own checks and their
+  bad-input runs passed (run 109), and its views read back with VIEWS PASS (run 111).
 - One uninterrupted clean `make signoff` of release 1.1 from an empty build folder (run 95, 1 h 26 min 18 s):
   the whole sign-off run SIGNOFF PASS, with setup, hold in both modes at every corner, clock-pin slew,
   port-register skew, IR, electrical, drc, lvs and routing met; and the release run on the same build, with
@@ -134,10 +136,23 @@ Closed:
   and the four power targets pass, and each bad-input run fails as it must (run 95).
 - Hand-off views built by `make finish` and read back by `make views` on run 95's database: VIEWS PASS with
   48 items, and `make views-bad` rejected a copy with a truncated LEF (run 97).
+- Four functional repairs (DR-23 to DR-26) with the run `+test=overlap`, which failed on release 1.1's RTL
+  in each case and passes on the repaired RTL and both netlists (runs 98, 99 and 109).
+- The ECO's setup repair with 15 ps to spare and its second slew repair after the hold buffers, and the
+  hold stage's threshold swaps for setup, hold, slew and early clock leaves, made on a fresh copy of the
+  ECO's database so that swapped cells keep their wires (runs 101 to 109, runs/release-build.rst, section
+  19).
 - The hold stage's whole-die fallback, forced once on a scratch copy with planted shorts (run 93): it took
   the fallback after four rounds and routed the die with no violation.
 
 Open:
+- No uninterrupted `make signoff` of this commit from an empty build folder was run. Release 1.2's build
+  came from one folder in steps (runs 104, 108 and 109), each stage redone where its inputs changed.
+- The hold stage's swaps on a copy of the ECO's database apply only when it adds no cell. When hold
+  buffers are needed, the swapped cells' nets go to the held-wire rounds with the rest, which did not
+  converge in run 105 and fell back to the whole-die route.
+- The early-leaf step compares derated arrivals with a bound scaled by the 5% derate, so it only
+  approximates the physical check's figure.
 - After the fallback the hold stage does not repair or check hold again: run 93 ended at -3.7 ps in the
   stage's own report while make passed. Neither release build fell back, and sign-off's slack check would
   catch such a miss, but the stage itself should not pass it.
@@ -151,9 +166,17 @@ Open:
   not tried: global route uses 12.5% of the routing resources with no overflow (run 95), so it cannot judge
   the change, and only a detailed route can.
 
+## Release 1.2
+
+Release 1.2 is the commit at the top of main that carries this README. Its design, constraints and flow
+are those of commit fbe50d6; the commits after it change only records and documents. Its build is runs
+104, 108 and 109 in one build folder and a copy of it (runs/release-build.rst, sections 19 and 20), its
+release run run 110 and its views run 111. To rebuild it, give the three commands under Release 1.1 in a
+fresh checkout of this commit with an empty build folder.
+
 ## Release 1.1
 
-Release 1.1 is the commit at the top of main that carries this README. Its design, constraints and flow are
+Release 1.1 is commit 74b714e. Its design, constraints and flow are
 those of commit b85b348; the commits after it change only records, documents, runs/signoff.csv and
 signoff/pending. The build of the release is run 95, one uninterrupted `make signoff` in a fresh clone of
 commit b85b348 with an empty build folder (runs/release-build.rst, sections 15 to 18, and runs/runs.csv);
