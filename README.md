@@ -30,7 +30,7 @@ whole sign-off run and the project's checks at fbe50d6 by `make signoff THREADS=
 commits and this one, but no single uninterrupted `make signoff` of this commit from an empty folder was
 run. The sign-off run ended **SIGNOFF PASS** (28 passed; lock, frozen, antenna, rebuilt, levels and faults
 not applicable), the project's own checks and their bad-input runs passed, and the release run on that
-build (run 110, with the locked limits compared) ended **@@RELEASE@@**. `make views` read every view back
+build (run 110, with the locked limits compared) had not ended when this README was written. `make views` read every view back
 with VIEWS PASS, and the Liberty lies within 2.9 ps of flat timing (run 111). signoff/pending is empty.
 
 The ECO's whole-die reroute moves clock and signal wires by tens of picoseconds, which the first builds of
