@@ -545,7 +545,12 @@ sign-off power, TT               34.19 mW             34.25 mW
 
 Gate simulation passed all twelve runs on both netlists from three random
 starts and from all ones, ``+test=overlap`` among them. The release run
-(run 110) and the views (run 111: VIEWS PASS, Liberty within 2.9 ps of flat
+from the main checkout with the build folder linked to run 109's (run 110)
+ended::
+
+    SIGNOFF PASS blanding_tnr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with ``lock`` comparing the locked files. It and the views (run 111: VIEWS PASS, Liberty within 2.9 ps of flat
 timing at WC, 2.1 ps at TC and 1.7 ps at BC, all on ``m_white_tvalid``
 clock to output; ``make picture``: 52,211 cells, 969 tree cells) ran on
 the same build.

@@ -30,11 +30,11 @@ whole sign-off run and the project's checks at fbe50d6 by `make signoff THREADS=
 commits and this one, but no single uninterrupted `make signoff` of this commit from an empty folder was
 run. The sign-off run ended **SIGNOFF PASS** (28 passed; lock, frozen, antenna, rebuilt, levels and faults
 not applicable), the project's own checks and their bad-input runs passed, and the release run on that
-build (run 110, with the locked limits compared) had not ended when this README was written. `make views` read every view back
+build (run 110, with the locked limits compared) ended **SIGNOFF PASS** under the release bars (29 passed; `lock` compared the locked files). `make views` read every view back
 with VIEWS PASS, and the Liberty lies within 2.9 ps of flat timing (run 111). signoff/pending is empty.
 
 The ECO's whole-die reroute moves clock and signal wires by tens of picoseconds, which the first builds of
-the repaired RTL showed as setup misses at clock-gate enables, a 81.5 ps `clk_pix` skew and one 370.9 ps
+the repaired RTL showed as setup misses at clock-gate enables, an 81.5 ps `clk_pix` skew and one 370.9 ps
 net (runs 101 to 108). The ECO now repairs setup with 15 ps to spare and slew again after its hold
 buffers, and the hold stage, which times the rerouted database, mends setup, hold, slew and early clock
 leaves by threshold swaps (a drive-strength step where a swap is not enough). A swap keeps the cell's
