@@ -838,7 +838,7 @@ After the builder:
    write-data registers.
 4. The free clock's tree has 192 sinks against 664 on the gated side and is a level shallower, so its
    root gets ``BUFx12`` stages at the pin until the middles of the two sides' arrival ranges at SS are
-   within 13 ps (four stages on release 1.1).
+   within 13 ps (four stages on releases 1.1 and 1.2).
 
 Each tree cell keeps one free site on each side through the legalization, because abutting clock
 buffers were the costliest pins of the detailed route (runs/route-runtime.rst). The diagnosis and the
@@ -936,23 +936,23 @@ horizontal blanking is 30 cycles, and the gate closes for only the part left aft
 4,000 it closes for most of 160 cycles. The power report states the gate-closed share of a line in the
 run against that of the full-size line.
 
-The measured figures come from the final database of release 1.1 with its SPEF (runs.csv run 95, the
-uninterrupted ``make signoff`` at commit b85b348, by ``scripts/power.sh``), and every one but the gated share
+The measured figures come from the final database of release 1.2 with its SPEF (runs.csv run 112, the
+uninterrupted ``make signoff`` at commit ae12798, by ``scripts/power.sh``), and every one but the gated share
 rests on the abstract SRAM model, so they are estimates. The table gives them against the targets.
 
 =========================  ===========================  ==========================
-Target                     Limit                        Measured (run 95)
+Target                     Limit                        Measured (run 112)
 =========================  ===========================  ==========================
-Full load                  recorded                     20.20 mW standard cells
-Idle                       15% of full load             5.4% (1.09 mW)
-Half rate                  60% of full load             53.6% (10.83 mW)
-Gated flops                at least 95%                 99.5% (9,420 of 9,465)
-Static scene               20% of full motion           12.4% (0.39 of 3.14 mW)
+Full load                  recorded                     20.26 mW standard cells
+Idle                       15% of full load             5.8% (1.17 mW)
+Half rate                  60% of full load             53.8% (10.90 mW)
+Gated flops                at least 95%                 99.5% (9,447 of 9,494)
+Static scene               20% of full motion           12.4% (0.39 of 3.15 mW)
 =========================  ===========================  ==========================
 
-Release 1.0 gave 22.74 mW, 4.7%, 52.9% and 9.6% (run 86). Sign-off's clock power at full load fell from
-7.45 mW to 5.15 mW between the two releases, while the idle figure stayed near 1.1 mW, so the idle
-share rose.
+Release 1.1 gave 20.20 mW, 5.4%, 53.6% and 12.4% (run 95), and release 1.0 22.74 mW, 4.7%, 52.9% and
+9.6% (run 86). Sign-off's clock power at full load fell from 7.45 mW in release 1.0 to 5.15 mW in release
+1.1 (5.17 mW in release 1.2), while the idle figure stayed near 1.1 mW, so the idle share rose.
 
 
 ====

@@ -554,3 +554,53 @@ with ``lock`` comparing the locked files. It and the views (run 111: VIEWS PASS,
 timing at WC, 2.1 ps at TC and 1.7 ps at BC, all on ``m_white_tvalid``
 clock to output; ``make picture``: 52,211 cells, 969 tree cells) ran on
 the same build.
+
+21. Release 1.2 clean build
+---------------------------
+
+Run 112 is one uninterrupted ``make signoff THREADS=14 SIGNOFF_CORES=14``
+in a fresh clone of commit ae12798 with an empty build folder, 5,892 s
+(1 h 38 min 12 s), make exit 0, peak resident memory 25.6 GB. The stages
+took: synthesis 36 s, floorplan 19 s, grid 86 s, placement 152 s, clock
+tree 314 s, global route 325 s, detailed route 1,332 s, ECO with its
+whole-die reroute 1,334 s, hold stage 386 s and finish 306 s; the whole
+sign-off run, the floorplan check, the project's checks and their
+bad-input runs took the remaining 1,602 s. Every database that it saved,
+from ``1_synth.v`` to ``7_final.odb``, has the same md5 as the
+stepwise build's (runs 104, 108 and 109), and every stage stamp is the
+same, and of the 97 figures in sign-off's report only the RTL simulation's
+run time differs from run 109's (4.85 s against 5.15 s).
+The sign-off run ended::
+
+    SIGNOFF PASS blanding_tnr: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+and the project's checks printed ``SCAN PASS``, ``XCHECK PASS``,
+``PHYSICAL PASS`` (``clk_pix`` 286.3 ps and 73.8 ps, enable flop at
+250.3 ps, ``clk_reg`` 136.7 ps and 31.3 ps, SLVT 2.5%, root gate
++344.3 ps) and ``POWER PASS`` (full load 20.258 mW, idle 1.169 mW or
+5.8%, half rate 10.895 mW or 53.8%, static spatial 0.392 of 3.153 mW or
+12.4%, 9,447 of 9,494 flops gated), and each bad-input run failed as it
+must.
+
+After the build, a ``make views`` call on its folder was first given
+THREADS=8. The stage stamps hash the thread count, so it began synthesis
+again; it was stopped after 27 s, before it wrote ``1_synth.v`` (its
+date and md5 stayed those of run 112), but it had removed the synthesis
+stamp and overwritten ``logs/1_synth.log``. The stamp was written again
+with the hash that the stage's own recipe computes at THREADS=14
+(e54ef1dd648545a9c6b2cc7bdaca348f, also that of run 104's folder), and
+``make views views-bad picture THREADS=14`` then found every stage's
+inputs unchanged. Run 112's synthesis log is therefore lost; the kept
+log of the same inputs is run 104's.
+
+The release run from the main checkout at ae12798, with the build folder
+linked to run 112's (run 113, 1,920 s), ended::
+
+    SIGNOFF PASS blanding_tnr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with ``lock`` comparing the locked files. The views on the same build
+(run 114, 364 s) read back with VIEWS PASS (48 items), the Liberty within
+2.9 ps of flat timing at WC, 2.1 ps at TC and 1.7 ps at BC, and
+``make views-bad`` rejected the truncated LEF. ``make picture`` drew
+52,211 cells and 969 tree cells, and the PNG is byte-identical to the
+committed runs/layout_final.png of run 111, so it was not committed again.

@@ -11,8 +11,8 @@ doc/interface.rst, the integration notes doc/integration.rst and the design revi
 
 ![Final layout: macros, cells by unit and the clk_pix tree](runs/layout_final.png)
 
-The picture is the final database of run 109 (the build of release 1.2 at commit fbe50d6), drawn by
-`make picture` (scripts/layout_final.py, run 111): the six line-buffer macros, the standard cells
+The picture is the final database of run 112 (the clean build of release 1.2 at commit ae12798), drawn by
+`make picture` (scripts/layout_final.py, run 114): the six line-buffer macros, the standard cells
 coloured by the unit that holds them, and the `clk_pix` tree from its buffers and gates to their loads. The
 placed database with its clock tree of an earlier build is runs/layout_cts.png (drawn by the same scripts),
 and the placed picture of run 9 is runs/layout_place.png.
@@ -22,16 +22,15 @@ and the placed picture of run 9 is runs/layout_place.png.
 F of the frame that started it, the handshake outputs are low from the first cycle of a reset, an
 abandon on a frame's start beat counts against that frame, and frame starts lost in pixel resets are
 counted over any number of resets. The new run `+test=overlap` failed on release 1.1's RTL in each of the
-four cases and passes on the repaired RTL and on both netlists. The build was made in steps in one build
-folder and a copy of it, each stage redone only where its inputs' content changed: synthesis to the detailed route from an
-empty folder at commit 0113f9c (run 104), the ECO at f793232 (run 108), and the hold stage, the finish, the
-whole sign-off run and the project's checks at fbe50d6 by `make signoff THREADS=14 SIGNOFF_CORES=14` (run
-109; runs/release-build.rst, sections 19 and 20). No input of synthesis to the route differs between those
-commits and this one, but no single uninterrupted `make signoff` of this commit from an empty folder was
-run. The sign-off run ended **SIGNOFF PASS** (28 passed; lock, frozen, antenna, rebuilt, levels and faults
-not applicable), the project's own checks and their bad-input runs passed, and the release run on that
-build (run 110, with the locked limits compared) ended **SIGNOFF PASS** under the release bars (29 passed; `lock` compared the locked files). `make views` read every view back
-with VIEWS PASS, and the Liberty lies within 2.9 ps of flat timing (run 111). signoff/pending is empty.
+four cases and passes on the repaired RTL and on both netlists. The build is one uninterrupted
+`make signoff THREADS=14 SIGNOFF_CORES=14` in a fresh clone of commit ae12798 with an empty build folder
+(run 112, 1 h 38 min 12 s, make exit 0; runs/release-build.rst, section 21). Its sign-off run ended
+**SIGNOFF PASS** (28 passed; lock, frozen, antenna, rebuilt, levels and faults not applicable), and the
+project's own checks and their bad-input runs passed. Every database from synthesis to the final one has
+the same md5 as that of the stepwise build of runs 104, 108 and 109, so the figures of the two are the
+same. The release run on run 112's build (run 113, with the locked limits compared) ended **SIGNOFF PASS**
+under the release bars (29 passed; `lock` compared the locked files). `make views` read every view back
+with VIEWS PASS, and the Liberty lies within 2.9 ps of flat timing (run 114). signoff/pending is empty.
 
 The ECO's whole-die reroute moves clock and signal wires by tens of picoseconds, which the first builds of
 the repaired RTL showed as setup misses at clock-gate enables, an 81.5 ps `clk_pix` skew and one 370.9 ps
@@ -63,40 +62,40 @@ DR-22). The die outline is 255.366 x 171.720 um (43,851 um2), with a core of 251
 ## Targets and results
 
 The table gives each target of the specification against the latest measured figure, with the run that
-made it. Sign-off figures come from run 109 (the whole `signoff run` on the final database of release
+made it. Sign-off figures come from run 112 (the whole `signoff run` inside the clean `make signoff` of release
 1.2), the project's own checks from the same run on the same database with its SPEF, and the views from
-run 111 (`make views` on that build). Release 1.1's figures are given where they differ in a way that
+run 114 (`make views` on that build). Release 1.1's figures are given where they differ in a way that
 matters.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| Throughput | 1 pixel a cycle | 1.0000 | sign-off bench, run 109 | met |
-| Latency past two line periods | at most 48 cycles, fixed | 24, same for every pixel | sign-off bench and goals, run 109 | met |
-| Output bit-exact against the model | every compared beat | all twelve runs pass | sign-off bench, run 109 | met |
-| Gate simulation, synthesized and final netlists | every run passes | 24 of 24 items | sign-off gatesim, run 109 | met |
-| Size | about 35,000 cells with scan (ceiling 70,000) | 34,731 synthesized, 52,211 placed with the flow's buffers | sign-off size and placement, run 109 | within the ceiling |
-| Line and branch coverage | at least 90% each | 100% of lines, 99.4% of branches | sign-off coverage, run 109 | met |
-| Mutants | 26 of 30, 14 of 20 in control | 100% and 100% | sign-off mutants, run 109 | met |
-| Setup, both modes, SS | no negative slack | +11.8 ps (func, at a clock gate's enable), +580.2 ps (shift) | sign-off slack, run 109 | met |
-| Hold, both modes, SS and FF | no negative slack | +5.3 ps at FF (func), +5.1 ps at FF (shift), +41.2 ps at SS (func) | sign-off slack, run 109 | met |
-| Clock-pin slew at TT | at most 60 ps | 37.0 ps at most | sign-off clocks, run 109 | met |
-| Port-register skew, clk_pix | within 5% of the period (46.3 ps) | 27.0 ps at SS | sign-off clocks, run 109 | met |
-| clk_pix insertion delay | at most 350 ps | 286.3 ps (release 1.1: 277.6 ps) | scripts/physical.tcl, run 109 | met |
-| clk_pix skew | within 80 ps | 73.8 ps, enable flop and macros included (release 1.1: 70.0 ps) | scripts/physical.tcl, run 109 | met |
-| clk_reg insertion, skew | 350 ps, 80 ps | 136.7 ps, 31.3 ps | scripts/physical.tcl, run 109 | met |
-| Root gate enable slack | at least 0 | +344.3 ps | scripts/physical.tcl, run 109 | met |
-| SLVT share | under 32% of cells | 2.5% | scripts/physical.tcl, run 109 | met |
-| Static IR drop | within 2% per rail | VDD 0.99% (6.92 mV), VSS 0.81% (5.70 mV) | sign-off ir, run 109 | met |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | met (worst slew 317.3 ps against 320 ps at SS; 370.9 ps in run 108, before the hold stage's slew swaps) | sign-off electrical, run 109 | met |
-| Router violations, opens, LVS | none | 0, 0 of 53,841 nets, LVS pass | sign-off routing and lvs, run 109 | met |
-| DRC | no error | 0 (258 rules of the deck ran; 58,678 markers of the deck's stock classes, which sign-off sets aside) | sign-off drc, run 109 | met |
-| Outline | die at most 43,851.5 um2 (sign-off goal) | 43,851 um2, 57.9% utilization after the flow's buffers | sign-off goals and placement, run 109 | met |
-| Full-load power | (figure) | 20.26 mW standard cells at TT (estimate); sign-off's total with the macros' model 34.25 mW | scripts/power.sh and sign-off power, run 109 | recorded |
-| Idle power | at most 15% of full load | 5.8% (1.17 mW, estimate) | scripts/power.sh, run 109 | met, estimate |
-| Half-rate power | at most 60% of full load | 53.8% (10.90 mW, estimate) | scripts/power.sh, run 109 | met, estimate |
-| Flops behind a clock gate | at least 95% | 99.5% (9,447 of 9,494) | scripts/power.sh, run 109 | met |
-| Static-scene spatial power | at most 20% of full motion | 12.4% (0.39 of 3.15 mW, estimate) | scripts/power.sh, run 109 | met, estimate |
-| Liberty against flat timing | (recorded) | at most 2.9 ps (WC), 2.1 (TC), 1.7 (BC), all on `m_white_tvalid` clock to output | make views, run 111 | recorded |
+| Throughput | 1 pixel a cycle | 1.0000 | sign-off bench, run 112 | met |
+| Latency past two line periods | at most 48 cycles, fixed | 24, same for every pixel | sign-off bench and goals, run 112 | met |
+| Output bit-exact against the model | every compared beat | all twelve runs pass | sign-off bench, run 112 | met |
+| Gate simulation, synthesized and final netlists | every run passes | 24 of 24 items | sign-off gatesim, run 112 | met |
+| Size | about 35,000 cells with scan (ceiling 70,000) | 34,731 synthesized, 52,211 placed with the flow's buffers | sign-off size and placement, run 112 | within the ceiling |
+| Line and branch coverage | at least 90% each | 100% of lines, 99.4% of branches | sign-off coverage, run 112 | met |
+| Mutants | 26 of 30, 14 of 20 in control | 100% and 100% | sign-off mutants, run 112 | met |
+| Setup, both modes, SS | no negative slack | +11.8 ps (func, at a clock gate's enable), +580.2 ps (shift) | sign-off slack, run 112 | met |
+| Hold, both modes, SS and FF | no negative slack | +5.3 ps at FF (func), +5.1 ps at FF (shift), +41.2 ps at SS (func) | sign-off slack, run 112 | met |
+| Clock-pin slew at TT | at most 60 ps | 37.0 ps at most | sign-off clocks, run 112 | met |
+| Port-register skew, clk_pix | within 5% of the period (46.3 ps) | 27.0 ps at SS | sign-off clocks, run 112 | met |
+| clk_pix insertion delay | at most 350 ps | 286.3 ps (release 1.1: 277.6 ps) | scripts/physical.tcl, run 112 | met |
+| clk_pix skew | within 80 ps | 73.8 ps, enable flop and macros included (release 1.1: 70.0 ps) | scripts/physical.tcl, run 112 | met |
+| clk_reg insertion, skew | 350 ps, 80 ps | 136.7 ps, 31.3 ps | scripts/physical.tcl, run 112 | met |
+| Root gate enable slack | at least 0 | +344.3 ps | scripts/physical.tcl, run 112 | met |
+| SLVT share | under 32% of cells | 2.5% | scripts/physical.tcl, run 112 | met |
+| Static IR drop | within 2% per rail | VDD 0.99% (6.92 mV), VSS 0.81% (5.70 mV) | sign-off ir, run 112 | met |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | met (worst slew 317.3 ps against 320 ps at SS; 370.9 ps in run 108, before the hold stage's slew swaps) | sign-off electrical, run 112 | met |
+| Router violations, opens, LVS | none | 0, 0 of 53,841 nets, LVS pass | sign-off routing and lvs, run 112 | met |
+| DRC | no error | 0 (258 rules of the deck ran; 58,678 markers of the deck's stock classes, which sign-off sets aside) | sign-off drc, run 112 | met |
+| Outline | die at most 43,851.5 um2 (sign-off goal) | 43,851 um2, 57.9% utilization after the flow's buffers | sign-off goals and placement, run 112 | met |
+| Full-load power | (figure) | 20.26 mW standard cells at TT (estimate); sign-off's total with the macros' model 34.25 mW | scripts/power.sh and sign-off power, run 112 | recorded |
+| Idle power | at most 15% of full load | 5.8% (1.17 mW, estimate) | scripts/power.sh, run 112 | met, estimate |
+| Half-rate power | at most 60% of full load | 53.8% (10.90 mW, estimate) | scripts/power.sh, run 112 | met, estimate |
+| Flops behind a clock gate | at least 95% | 99.5% (9,447 of 9,494) | scripts/power.sh, run 112 | met |
+| Static-scene spatial power | at most 20% of full motion | 12.4% (0.39 of 3.15 mW, estimate) | scripts/power.sh, run 112 | met, estimate |
+| Liberty against flat timing | (recorded) | at most 2.9 ps (WC), 2.1 (TC), 1.7 (BC), all on `m_white_tvalid` clock to output | make views, run 114 | recorded |
 
 The power figures are standard cells only at TT, from bench activity replayed on the routed netlist with its
 extracted SPEF (workload: the first power frame of the workload run, 56,250 cycles; idle: the 30,000 cycles
@@ -125,8 +124,10 @@ Closed:
 - The `clk_pix` tree rebuilt with cloned gates, matched stages and root-only trees (runs/clock-structure.rst:
   a diagnosis by sink population, run 89, and three attempts judged at global route, runs 90 to 92), and the
   far-sink step no longer taking a buffer's input for a sink.
-- Release 1.2's whole sign-off run SIGNOFF PASS on its final database, the project's own checks and their
-  bad-input runs passed (run 109), and its views read back with VIEWS PASS (run 111).
+- One uninterrupted clean `make signoff` of release 1.2 (commit ae12798) from an empty build folder (run
+  112, 1 h 38 min 12 s): the whole sign-off run SIGNOFF PASS, the project's own checks and their bad-input
+  runs passed, make exit 0; the release run on the same build, with the locked limits compared: SIGNOFF
+  PASS (run 113); its views read back with VIEWS PASS (run 114).
 - One uninterrupted clean `make signoff` of release 1.1 from an empty build folder (run 95, 1 h 26 min 18 s):
   the whole sign-off run SIGNOFF PASS, with setup, hold in both modes at every corner, clock-pin slew,
   port-register skew, IR, electrical, drc, lvs and routing met; and the release run on the same build, with
@@ -146,8 +147,6 @@ Closed:
   the fallback after four rounds and routed the die with no violation.
 
 Open:
-- No uninterrupted `make signoff` of this commit from an empty build folder was run. Release 1.2's build
-  came from one folder in steps (runs 104, 108 and 109), each stage redone where its inputs changed.
 - The hold stage's swaps on a copy of the ECO's database apply only when it adds no cell. When hold
   buffers are needed, the swapped cells' nets go to the held-wire rounds with the rest, which did not
   converge in run 105 and fell back to the whole-die route.
@@ -169,10 +168,12 @@ Open:
 ## Release 1.2
 
 Release 1.2 is the commit at the top of main that carries this README. Its design, constraints and flow
-are those of commit fbe50d6; the commits after it change only records and documents. Its build is runs
-104, 108 and 109 in one build folder and a copy of it (runs/release-build.rst, sections 19 and 20), its
-release run run 110 and its views run 111. To rebuild it, give the three commands under Release 1.1 in a
-fresh checkout of this commit with an empty build folder.
+are those of commit fbe50d6; the commits after it change only records and documents. Its build is run
+112, one uninterrupted `make signoff` in a fresh clone of commit ae12798 with an empty build folder
+(runs/release-build.rst, section 21); its sign-off run is the one inside run 112, its release run run 113
+and its views run 114. The stepwise build before it (runs 104, 108 and 109, sections 19 and 20) gave the
+same databases. To rebuild it, give the three commands under Release 1.1 in a fresh checkout of this
+commit with an empty build folder.
 
 ## Release 1.1
 
@@ -220,7 +221,7 @@ reroute's router-verdict check and its database check on bad inputs (`reroute-ch
 | `make views` | every hand-off view (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, the SDC of each mode, the model) read back in fresh sessions, and the Liberty compared with flat timing |
 | `make views-bad` | the read-back on a copy of the views with a truncated LEF, which must fail |
 | `make picture` | the final layout picture (build/blanding_tnr/layout_final.png) |
-| `make signoff` | every stage to GDS, then the whole `signoff run`, the project's checks and their bad-input runs (at fourteen threads, run 95: synthesis to global route 15 min, route 19 min, ECO with its whole-die reroute 23 min, hold stage 3 min, finish 4 min, sign-off run 15 min and the floorplan and project checks about 8 min, 1 h 26 min in all; release 1.0 took 2 h 51 min, run 86) |
+| `make signoff` | every stage to GDS, then the whole `signoff run`, the project's checks and their bad-input runs (at fourteen threads, run 112: synthesis to global route 16 min, route 22 min, ECO with its whole-die reroute 22 min, hold stage 6 min, finish 5 min, then the whole sign-off run, the floorplan check and the project's checks 27 min, 1 h 38 min in all; release 1.1 took 1 h 26 min, run 95) |
 | `make checks`, `make checks-bad` | scan flush, four-state check, physical report and power, and their bad-input runs |
 
 Databases are saved after every stage in build/blanding_tnr. The build folder is meant to be a link to a
