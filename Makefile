@@ -223,11 +223,11 @@ CHECK_DB    ?= $(BUILD)/7_final.odb
 CHECK_SPEF  ?= $(BUILD)/7_final.spef
 CHECKS      := $(BUILD)/checks
 
-.PHONY: checks checks-bad scan-flush scan-flush-bad xcheck xcheck-bad physical physical-bad power power-bad
+.PHONY: checks checks-bad scan-flush scan-flush-bad xcheck xcheck-bad physical physical-bad power power-bad stage-slack stage-slack-bad
 
-checks: scan-flush xcheck physical power
+checks: scan-flush xcheck physical power stage-slack
 
-checks-bad: scan-flush-bad xcheck-bad physical-bad power-bad
+checks-bad: scan-flush-bad xcheck-bad physical-bad power-bad stage-slack-bad
 
 scan-flush: $(CHECK_STAGE)
 	@mkdir -p $(CHECKS)
@@ -291,6 +291,35 @@ power-bad: $(CHECK_STAGE)
 	fi
 	@grep -q "^FAIL workload run: only" $(CHECKS)/power_bad.log || { tail -n 5 $(CHECKS)/power_bad.log; echo "FAIL power missed the missing activity"; exit 1; }
 	@echo "PASS power rejects activity under the wrong scope"
+
+# The hold stage and the finish must leave no negative slack in their own
+# reports: after its whole-die fallback the hold stage does not repair hold
+# again (scripts/stage_slack.py).
+STAGE_REPORTS := $(BUILD)/reports/6_eco_hold.rpt $(BUILD)/reports/7_final.rpt
+
+stage-slack: $(CHECK_STAGE)
+	@mkdir -p $(CHECKS)
+	@scripts/stage_slack.py $(STAGE_REPORTS) > $(CHECKS)/stage_slack.log 2>&1; \
+	status=$$?; cat $(CHECKS)/stage_slack.log; \
+	grep -q "^STAGE SLACK PASS" $(CHECKS)/stage_slack.log && [ $$status = 0 ]
+
+# The check must reject a copy of the hold stage's report with the hold slack
+# with which a forced fallback ended (runs.csv run 93, -3.7 ps), and a copy
+# of the finish's report cut after its setup slack.
+stage-slack-bad: $(CHECK_STAGE)
+	@mkdir -p $(CHECKS)
+	@sed 's/^worst_hold_ps .*/worst_hold_ps      -3.7/' $(BUILD)/reports/6_eco_hold.rpt > $(CHECKS)/stage_slack_hold_miss.rpt
+	@grep -q -- "-3.7" $(CHECKS)/stage_slack_hold_miss.rpt || { echo "FAIL stage-slack-bad wrote no hold miss"; exit 1; }
+	@sed '/^total_setup_ps/,$$d' $(BUILD)/reports/7_final.rpt > $(CHECKS)/stage_slack_truncated.rpt
+	@if scripts/stage_slack.py $(CHECKS)/stage_slack_hold_miss.rpt > $(CHECKS)/stage_slack_bad.log 2>&1; then \
+	  cat $(CHECKS)/stage_slack_bad.log; echo "FAIL stage slack passed a hold miss"; exit 1; \
+	fi
+	@grep -q "^FAIL 6_eco_hold worst_hold_ps" $(CHECKS)/stage_slack_bad.log || { cat $(CHECKS)/stage_slack_bad.log; echo "FAIL stage slack missed the hold miss"; exit 1; }
+	@if scripts/stage_slack.py $(CHECKS)/stage_slack_truncated.rpt > $(CHECKS)/stage_slack_truncated.log 2>&1; then \
+	  cat $(CHECKS)/stage_slack_truncated.log; echo "FAIL stage slack passed a truncated report"; exit 1; \
+	fi
+	@grep -q "no worst_hold_ps" $(CHECKS)/stage_slack_truncated.log || { cat $(CHECKS)/stage_slack_truncated.log; echo "FAIL stage slack missed the truncated report"; exit 1; }
+	@echo "PASS stage slack rejects the hold miss and the truncated report"
 
 # ------------------------------------------------------------------------------
 # CI
