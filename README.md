@@ -50,7 +50,9 @@ What is open (runs/eco-closure.rst, section 17, and runs/clock-structure.rst, se
 
 - The hold stage's fallback to a whole-die route was forced once on a scratch copy (run 93). It took the
   fallback and routed with no violation, but ended with hold at -3.7 ps in its own report, since nothing
-  repairs or checks hold after that route. Neither release build fell back.
+  repairs hold after that route. Neither release build fell back. The project's check `make stage-slack`
+  (part of `make checks`, so of `make signoff`) now fails a build whose hold stage or finish report has
+  negative slack (run 115), but the stage itself still passes.
 - The free clock's root stages are a chain of four buffers at the pin, set on placement parasitics. On the
   routed database they leave the free side about 17 ps later than the gated side.
 
@@ -152,9 +154,12 @@ Open:
   converge in run 105 and fell back to the whole-die route.
 - The early-leaf step compares derated arrivals with a bound scaled by the 5% derate, so it only
   approximates the physical check's figure.
-- After the fallback the hold stage does not repair or check hold again: run 93 ended at -3.7 ps in the
-  stage's own report while make passed. Neither release build fell back, and sign-off's slack check would
-  catch such a miss, but the stage itself should not pass it.
+- After the fallback the hold stage does not repair hold again: run 93 ended at -3.7 ps in the stage's own
+  report while the stage passed. Neither release build fell back. `make stage-slack` (scripts/stage_slack.py,
+  in `make checks`) reads the hold stage's and the finish's reports and fails on any negative slack, and its
+  bad-input run rejects a copy of the report with run 93's -3.7 ps (run 115); it was added after run 112,
+  so that build's `make signoff` did not run it. The stage still writes its stamp and does not repair the
+  miss.
 - The held-wire reroute is blind to corner spacing against the held wiring (the router's checker applies
   that rule only between ordinary nets; runs/corner-spacing-probe.tcl, run 80), so its rounds can grow
   instead of shrinking; the ECO therefore routes the whole die (18 min in run 95), and the
@@ -168,7 +173,8 @@ Open:
 ## Release 1.2
 
 Release 1.2 is the commit at the top of main that carries this README. Its design, constraints and flow
-are those of commit fbe50d6; the commits after it change only records and documents. Its build is run
+are those of commit fbe50d6; the commits after it change only records and documents, and commit 1040d03
+adds the project's check `make stage-slack`, which is no stage's input. Its build is run
 112, one uninterrupted `make signoff` in a fresh clone of commit ae12798 with an empty build folder
 (runs/release-build.rst, section 21); its sign-off run is the one inside run 112, its release run run 113
 and its views run 114. The stepwise build before it (runs 104, 108 and 109, sections 19 and 20) gave the
@@ -222,7 +228,7 @@ reroute's router-verdict check and its database check on bad inputs (`reroute-ch
 | `make views-bad` | the read-back on a copy of the views with a truncated LEF, which must fail |
 | `make picture` | the final layout picture (build/blanding_tnr/layout_final.png) |
 | `make signoff` | every stage to GDS, then the whole `signoff run`, the project's checks and their bad-input runs (at fourteen threads, run 112: synthesis to global route 16 min, route 22 min, ECO with its whole-die reroute 22 min, hold stage 6 min, finish 5 min, then the whole sign-off run, the floorplan check and the project's checks 27 min, 1 h 38 min in all; release 1.1 took 1 h 26 min, run 95) |
-| `make checks`, `make checks-bad` | scan flush, four-state check, physical report and power, and their bad-input runs |
+| `make checks`, `make checks-bad` | scan flush, four-state check, physical report, power and the slack in the hold stage's and the finish's reports (`stage-slack`), and their bad-input runs |
 
 Databases are saved after every stage in build/blanding_tnr. The build folder is meant to be a link to a
 folder under /var/cache, made by hand and never committed.
