@@ -49,6 +49,8 @@ module tnr_prev_fifo (
   logic [1:0]                        mode_next;
   logic [11:0]                       columns_left;
   logic [11:0]                       rows_left;
+  logic [11:0]                       frame_columns;
+  logic [11:0]                       width_less_one;
   logic [11:0]                       width_less_two;
   logic [11:0]                       width_less_three;
   logic [11:0]                       restart_columns;
@@ -72,7 +74,8 @@ module tnr_prev_fifo (
 
   logic                              handshake;
   logic                              last_beat;
-  logic                              resync;
+  logic                              start_out;
+  logic                              count_restart;
   logic                              wait_exit;
   logic                              count_request;
   logic                              seek_request;
@@ -172,23 +175,26 @@ module tnr_prev_fifo (
 
   // Frame count
   // The port counts the beats of the frame it is taking, and after the last
-  // one holds tready low until that frame's raw frame has started, so a
-  // frame start is normally taken only when it can be judged at once. While
-  // seeking, the count restarts at the frame start that ends the seek, which
-  // is beat 0, with the beat taken in the same cycle as beat 1. A parked frame
-  // start restarts the count again when its raw frame starts, because only
-  // then is the applied size that frame's (after a reset the defaults are
-  // applied until software commits). tready is low while a start is parked,
-  // so at most the one beat taken behind it waits in the input register.
+  // one holds tready low until the next raw frame has started, so a frame
+  // start is normally taken only when it can be judged at once. Every frame
+  // start that leaves the input register restarts the count, also one that
+  // comes before the old count has ended, and the restart replaces that end.
+  // The start is beat 0, and a beat taken in the same cycle is beat 1. A
+  // parked frame start restarts the count again when its raw frame starts,
+  // because only then is the applied size that frame's (after a reset the
+  // defaults are applied until software commits). Each count keeps the width
+  // that it started with, so a set applied while the rest of a late frame
+  // arrives leaves it unchanged. tready is low while a start is parked, so
+  // at most the one beat taken behind it waits in the input register.
   assign last_beat = (columns_left == 12'd0) & (rows_left == 12'd0);
-  assign resync    = (mode == SEEK) & consume & beat_user;
+  assign start_out = consume & beat_user;
   assign wait_exit = (mode == WAIT) & ~is_ahead & ~seek_request;
 
   always_comb begin
     mode_next = mode;
     if (seek_request) begin
       mode_next = SEEK;
-    end else if (resync) begin
+    end else if (start_out) begin
       mode_next = STREAM;
     end else if ((mode == STREAM) & handshake & last_beat) begin
       mode_next = WAIT;
@@ -211,19 +217,28 @@ module tnr_prev_fifo (
   assign width_less_three = active_width - 12'd3;
   assign restart_columns  = ({12{handshake}} & width_less_three) | ({12{~handshake}} & width_less_two);
 
+  assign width_less_one = active_width - 12'd1;
+  assign count_restart  = start_out | judge_held | wait_exit;
+
   always_ff @(posedge clk_pix) begin
-    if (resync) begin
+    if (count_restart) begin
+      frame_columns <= width_less_one;
+    end
+  end
+
+  always_ff @(posedge clk_pix) begin
+    if (start_out) begin
       columns_left <= restart_columns;
       rows_left    <= active_height - 12'd1;
     end else if (judge_held) begin
       columns_left <= beat_valid ? width_less_three : width_less_two;
       rows_left    <= active_height - 12'd1;
     end else if (wait_exit) begin
-      columns_left <= active_width - 12'd1;
+      columns_left <= width_less_one;
       rows_left    <= active_height - 12'd1;
     end else if ((mode == STREAM) & handshake) begin
       if (columns_left == 12'd0) begin
-        columns_left <= active_width - 12'd1;
+        columns_left <= frame_columns;
         rows_left    <= rows_left - 12'd1;
       end else begin
         columns_left <= columns_left - 12'd1;
