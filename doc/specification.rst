@@ -654,8 +654,8 @@ Outline
 The core is a 3:2 landscape rectangle at 54% utilization, counting cells and macros. The six macros take
 6 x 33.25 x 84 = 16,758 um2. With about 7,000 um2 of cells the core is about 256.9 x 171.3 um. The synthesized netlist
 at SPATIAL_WIDTH 7 has 5,941 um2 of cells with scan flops, so the core is |core_width| x |core_height| um
-(54.0%) inside a die of |die_area| um2 (placement of CI run 9 in runs/runs.csv). The outline is frozen at
-RTL freeze, which has not been declared yet.
+(54.0%) inside a die of |die_area| um2 (placement of CI run 9 in runs/runs.csv). The outline was frozen at
+RTL freeze, on the RTL of commit c06d9bd.
 
 Macro row and channels
 ----------------------

@@ -56,9 +56,9 @@ What is open (runs/eco-closure.rst, section 17, and runs/clock-structure.rst, se
 - The free clock's root stages are a chain of four buffers at the pin, set on placement parasitics. On the
   routed database they leave the free side about 17 ps later than the gated side.
 
-**RTL freeze is declared** on the RTL of commit c06d9bd. One change came after it, with a failing test as its
-reason: the previous-white port keeps a frame start that a pixel reset finds parked (doc/design_review.rst,
-DR-22). The die outline is 255.366 x 171.720 um (43,851 um2), with a core of 251.046 x 167.400 um (3:2,
+**RTL freeze is declared** on the RTL of commit c06d9bd, and the die outline was frozen with it. Each RTL
+change after the freeze had a failing test as its reason, and each is a row of the design review
+(doc/design_review.rst, DR-22 to DR-27). The die outline is 255.366 x 171.720 um (43,851 um2), with a core of 251.046 x 167.400 um (3:2,
 42,025 um2) that 54% utilization of cells and macros gives.
 
 ## Targets and results
