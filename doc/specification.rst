@@ -437,7 +437,8 @@ the right frame without a further error.
 ``tvalid`` to ``tready``, so a beat offered while ``tready`` is high is taken before its sidebands are
 seen. To keep a frame start from being taken before its raw frame starts, the port counts the beats of
 the previous-white frame that it receives and, after the last one, holds ``s_prev_tready`` low until the
-next raw frame starts. It also holds ``tready`` low after a pixel reset until the configuration has been
+next raw frame starts. The count restarts at every frame start that the port judges, also before the
+last beat of the frame before, and keeps the size with which it started. It also holds ``tready`` low after a pixel reset until the configuration has been
 sent again. While discarding up to a ``tuser`` after a pixel reset or a marker error, the position is
 unknown, so a ``tuser`` for a raw frame that has not started is taken and parked in the port register.
 The beat count then restarts when that raw frame starts, from the size applied to it.
