@@ -66,6 +66,8 @@ PARKED_DROPPING  = 33
 PARKED_TWICE     = 34
 RESTART_IN_BLANK = 35
 HANDOVER_RESET   = 36
+PREV_CUT         = 37
+PREV_RESIZE      = 38
 
 # Codes whose own frame cannot be compared bit for bit
 STRUCTURE_ONLY = {PREV_STALL, WHITE_OVERFLOW, PIXEL_RESET, PIXEL_RESET_FAST,
@@ -73,7 +75,7 @@ STRUCTURE_ONLY = {PREV_STALL, WHITE_OVERFLOW, PIXEL_RESET, PIXEL_RESET_FAST,
                   STAGED_RESET, PREV_STALL_END, OVERFLOW_END, OVERFLOW_SPAN,
                   RESET_AT_END, PREV_MARKER, LINE_STRAY, OVERFLOW_DRAIN, OVERFLOW_LONG,
                   RESEND_DEFAULTS, PARKED_RESET, PARKED_RESTART, RESET_HANDSHAKES, START_TLAST,
-                  HANDOVER_RESET}
+                  HANDOVER_RESET, PREV_CUT, PREV_RESIZE}
 
 # Codes that leave the next frame without history
 NEXT_HISTORY_LOST = {WHITE_OVERFLOW, PIXEL_RESET, PIXEL_RESET_FAST,
@@ -92,6 +94,9 @@ PIXEL_RESETS = {PIXEL_RESET, PIXEL_RESET_FAST, RESET_IN_BLANK, STAGED_RESET, RES
 
 # Codes whose pixel resets come before their own frame starts
 RESETS_BEFORE = {PARKED_DROPPING, PARKED_TWICE}
+
+# Codes after which DMA sends the white the frame would have written in full
+LOOPED_BACK = PIXEL_RESETS | {PREV_CUT}
 
 # Idle after the frame, so that the disturbance has settled before the next one
 IDLE_AFTER = {PREV_STALL:       3000,
@@ -118,6 +123,9 @@ IDLE_AFTER = {PREV_STALL:       3000,
               RESET_HANDSHAKES: 3000,
               HANDOVER_RESET:   3000,
               REQUEST_IN_RESET: 2000}
+
+# Cycles from a raw start of frame to a paced previous-white start
+DMA_START_LAG = 4
 
 
 # ----------------------------------------------------------------------------
@@ -221,6 +229,9 @@ DMA      = dict(width=64, height=16, line_length=128, frame_lines=19)
 TINY     = dict(width=16, height=8, line_length=32, frame_lines=11)
 ODD      = dict(width=37, height=11, line_length=53, frame_lines=14)
 NARROW   = dict(width=21, height=9, line_length=37, frame_lines=12)
+CUT      = dict(width=28, height=10, line_length=56, frame_lines=13)
+LATE     = dict(width=42, height=10, line_length=63, frame_lines=22)
+RESIZED  = dict(width=17, height=10, line_length=35, frame_lines=14)
 
 FALLING_KNOTS = tuple(3000 - 150 * i for i in range(16))
 ZERO_KNOTS    = (0,) * 16
@@ -234,11 +245,12 @@ STAGED_KNOTS  = tuple(1600 + 120 * i for i in range(16))
 # ----------------------------------------------------------------------------
 
 class Frame:
-    def __init__(self, config, raw, scenario=NONE, idle=0):
+    def __init__(self, config, raw, scenario=NONE, idle=0, dma_start_lag=0):
         self.config = config
         self.raw = np.asarray(raw, dtype=np.int64)
         self.scenario = scenario
         self.idle = idle
+        self.dma_start_lag = dma_start_lag
         self.history_valid = True
         self.compare = True
         self.prev = None
@@ -285,7 +297,8 @@ def run(name, frames):
 
         # After a pixel reset DMA still sends a well-formed frame, the one the
         # interrupted frame would have written, and the engine must ignore it.
-        if same_size and (earlier.compare or earlier.scenario in PIXEL_RESETS):
+        # After a cut frame the same white is the next frame's history.
+        if same_size and (earlier.compare or earlier.scenario in LOOPED_BACK):
             frame.prev = earlier.result.white
         else:
             frame.prev = random_white(seed_of(name, "prev", index), shape)
@@ -412,10 +425,38 @@ def case_dma():
              OVERFLOW_DRAIN, NONE, NONE, LINE_STRAY, NONE, NONE, OVERFLOW_LONG, NONE]
 
     # The width changes while filler for a whole frame is still owed
-    steps = [(code, wide) for code in codes] + [(NONE, narrow), (NONE, narrow)]
-    frames = [Frame(config, small_scene(index, "dma", dict(width=config.width, height=config.height)), code)
-              for index, (code, config) in enumerate(steps)]
-    return run("dma", frames)
+    steps = [(code, wide, 0) for code in codes] + [(NONE, narrow, 0), (NONE, narrow, 0)]
+
+    # DMA sends each frame's previous white just after its raw start of frame, so that no start is
+    # parked, and ends the cut frame's after 38 beats without tlast. Its next beat is the start of
+    # the frame after, and only the cut frame may lose its filtering. Both resets end the sequence,
+    # so that a pairing it has left wrong cannot hide a fault in the next one.
+    cut = sizes(**CUT)
+    steps += [(code, cut, DMA_START_LAG) for code in (NONE, NONE, PREV_CUT, NONE, NONE, RESTART_IN_BLANK)]
+
+    # DMA stops the late frame's previous white after beat 233 and sends the rest once that frame
+    # has drained and the narrower set is applied, before the next raw frame starts F x L later
+    late = sizes(**LATE)
+    resized = sizes(**RESIZED)
+    steps += [(NONE, late, 0), (NONE, late, 0), (PREV_RESIZE, late, 0),
+              (NONE, resized, 0), (NONE, resized, 0), (NONE, resized, 0)]
+
+    frames = []
+    for index, (code, config, lag) in enumerate(steps):
+        size = dict(width=config.width, height=config.height)
+        frames.append(Frame(config, small_scene(index, "dma", size), code, dma_start_lag=lag))
+    run("dma", frames)
+
+    # Filtering after the cut and after the late frame
+    codes = [f.scenario for f in frames]
+    after_cut = [f for f in frames[codes.index(PREV_CUT) + 1:] if f.config == cut]
+    for frame in after_cut:
+        require(distinct(frame, history_valid=False), "an underrun after the cut frame leaves no trace")
+    other = random_white(seed_of("dma", "other"), after_cut[0].prev.shape)
+    require(distinct(after_cut[0], prev=other), "the history of the frame after the cut leaves no trace")
+    for frame in frames[codes.index(PREV_RESIZE) + 1:]:
+        require(distinct(frame, history_valid=False), "an underrun after the late frame leaves no trace")
+    return frames
 
 
 def case_resets():
@@ -553,7 +594,8 @@ def frame_record(frame):
     config = frame.config
     record = [config.width, config.height, config.line_length, config.frame_lines,
               config.wmin, config.slope, config.sp_thr, config.hist_shift, *config.knots,
-              int(frame.history_valid), int(frame.compare), frame.idle, frame.scenario]
+              int(frame.history_valid), int(frame.compare), frame.idle, frame.scenario,
+              frame.dma_start_lag]
     return record + [0] * (model.FRAME_RECORD - len(record))
 
 

@@ -83,6 +83,8 @@ module tnr_tb;
   localparam int SCENARIO_PARKED_TWICE     = 34;
   localparam int SCENARIO_RESTART_IN_BLANK = 35;
   localparam int SCENARIO_HANDOVER_RESET   = 36;
+  localparam int SCENARIO_PREV_CUT         = 37;
+  localparam int SCENARIO_PREV_RESIZE      = 38;
 
   // Scenario timing
   localparam int PREV_STALL_CYCLES  = 2000;
@@ -112,6 +114,9 @@ module tnr_tb;
   localparam int DROP_RESET_AT      = 40;
   localparam int START_AFTER_OFFER  = 6;
   localparam int REGISTER_RESET_LOW = 6;
+  localparam int PREV_CUT_BEATS     = 38;
+  localparam int PREV_RESIZE_BEATS  = 234;
+  localparam int PREV_RESUME_LAG    = 100;
 
   // Statistics a frame must deliver
   localparam int STATS_NONE     = 0;
@@ -244,6 +249,7 @@ module tnr_tb;
   int          frame_lines      [MAX_FRAMES];
   int          frame_idle       [MAX_FRAMES];
   int          frame_scenario   [MAX_FRAMES];
+  int          dma_start_lag    [MAX_FRAMES];
   bit          frame_compare    [MAX_FRAMES];
   int          pixel_base       [MAX_FRAMES];
   int          row_base         [MAX_FRAMES];
@@ -461,7 +467,8 @@ module tnr_tb;
         return 8'(1 << LINE_ERROR);
       SCENARIO_FRAME_EARLY, SCENARIO_LINE_EXTRA:
         return 8'(1 << FRAME_ERROR);
-      SCENARIO_PREV_STALL, SCENARIO_PREV_LATE, SCENARIO_PREV_STALL_END:
+      SCENARIO_PREV_STALL, SCENARIO_PREV_LATE, SCENARIO_PREV_STALL_END, SCENARIO_PREV_CUT,
+      SCENARIO_PREV_RESIZE:
         return 8'(1 << PREV_UNDERRUN);
       SCENARIO_PREV_MARKER:
         return 8'(1 << PREV_MARKER);
@@ -506,6 +513,10 @@ module tnr_tb;
 
   function automatic bit resets_before_start(int scenario);
     return scenario inside {SCENARIO_PARKED_DROPPING, SCENARIO_PARKED_TWICE};
+  endfunction
+
+  function automatic bit commit_in_blank(int scenario);
+    return scenario inside {SCENARIO_RESIZE_IN_BLANK, SCENARIO_PREV_RESIZE};
   endfunction
 
   function automatic bit overflow_scenario(int scenario);
@@ -598,6 +609,7 @@ module tnr_tb;
       frame_compare[k]  = frame_records[base + 25][0];
       frame_idle[k]     = int'(frame_records[base + 26]);
       frame_scenario[k] = int'(frame_records[base + 27]);
+      dma_start_lag[k]  = int'(frame_records[base + 28]);
       pixel_base[k]     = pixels;
       row_base[k]       = rows;
 
@@ -634,7 +646,8 @@ module tnr_tb;
         stats_mode[k] = STATS_EXACT;
       else if (scenario inside {SCENARIO_RESET_IN_BLANK, SCENARIO_RESET_AT_END})
         stats_mode[k] = STATS_OPTIONAL;
-      else if (scenario inside {SCENARIO_PREV_STALL, SCENARIO_PREV_STALL_END, SCENARIO_PREV_MARKER})
+      else if (scenario inside {SCENARIO_PREV_STALL, SCENARIO_PREV_STALL_END, SCENARIO_PREV_MARKER,
+                                SCENARIO_PREV_CUT, SCENARIO_PREV_RESIZE})
         stats_mode[k] = STATS_COUNT;
       else
         stats_mode[k] = STATS_NONE;
@@ -700,6 +713,7 @@ module tnr_tb;
 
       // DMA starts the frame it was sending again
       if (dma_restart) begin
+        check_previous_sent(dma_restart_frame);
         dma_restart  = 1'b0;
         dma_frame    = dma_restart_frame;
         dma_position = 0;
@@ -1034,6 +1048,12 @@ module tnr_tb;
   // Previous-white source
   // ==========================================================================
 
+  function automatic void check_previous_sent(int k);
+    if (dma_frame < k)
+      report_error($sformatf("DMA still holds previous-white frame %0d from beat %0d", dma_frame,
+                             dma_position));
+  endfunction
+
   function automatic void offer_previous_beat();
     int k;
     int width;
@@ -1060,6 +1080,22 @@ module tnr_tb;
     if (frame_scenario[k] == SCENARIO_PREV_LATE && dma_position == 0 &&
         (frame_start[k] < 0 || pixel_cycle + 1 < frame_start[k] + PREV_LATE_CYCLES))
       return;
+    if (dma_start_lag[k] > 0 && dma_position == 0 &&
+        (frame_start[k] < 0 || pixel_cycle + 1 < frame_start[k] + dma_start_lag[k]))
+      return;
+
+    // The rest of the frame comes once it has drained and the next frame's set is applied
+    if (frame_scenario[k] == SCENARIO_PREV_RESIZE && dma_position == PREV_RESIZE_BEATS &&
+        !dma_stall_done[k]) begin
+      if (!register_done[k])
+        return;
+      dma_stall_done[k] = 1'b1;
+      dma_pause = PREV_RESUME_LAG - 1;
+      if (pixel_cycle + PREV_RESUME_LAG + width * frame_height[k] - dma_position >=
+          frame_start[k] + frame_lines[k] * line_length[k] + frame_idle[k])
+        report_error($sformatf("frame %0d: the rest of its previous white ends after the next raw start", k));
+      return;
+    end
 
     // The last two rows come only once the frame is out and the root gate has closed
     if (frame_scenario[k] == SCENARIO_PREV_STALL_END && dma_position == (frame_height[k] - 2) * width &&
@@ -1085,7 +1121,8 @@ module tnr_tb;
       if (frame_scenario[dma_frame] == SCENARIO_DMA_PAUSES && s_prev_tlast)
         dma_pause = DMA_PAUSE_CYCLES;
       dma_position++;
-      if (dma_position == frame_width[dma_frame] * frame_height[dma_frame]) begin
+      if (dma_position == frame_width[dma_frame] * frame_height[dma_frame] ||
+          (frame_scenario[dma_frame] == SCENARIO_PREV_CUT && dma_position == PREV_CUT_BEATS)) begin
         dma_frame++;
         dma_position = 0;
       end
@@ -1226,7 +1263,7 @@ module tnr_tb;
 
       start = next_start;
       if (pixel_cycle + 1 > start) begin
-        if (k > 0 && frame_scenario[k - 1] == SCENARIO_RESIZE_IN_BLANK)
+        if (k > 0 && commit_in_blank(frame_scenario[k - 1]))
           report_error($sformatf("frame %0d starts %0d cycles later than F x L after frame %0d", k,
                                  pixel_cycle + 1 - start, k - 1));
         schedule_slip += pixel_cycle + 1 - start;
@@ -1979,7 +2016,7 @@ module tnr_tb;
     if (scenario == SCENARIO_COMMIT_IN_IDLE) begin
       wait_pixel_cycle(frame_start[k] + (height + 2) * length + 64);
       commit_in_idle(target);
-    end else if (scenario != SCENARIO_RESET_AT_START && scenario != SCENARIO_RESIZE_IN_BLANK &&
+    end else if (scenario != SCENARIO_RESET_AT_START && !commit_in_blank(scenario) &&
                  frame_scenario[target] != SCENARIO_RESEND_DEFAULTS && !config_applied(target)) begin
       commit_config();
     end
@@ -2023,7 +2060,7 @@ module tnr_tb;
       restart_while_parked(k);
     if (scenario == SCENARIO_RESTART_IN_BLANK && k + 1 < frame_total)
       restart_pairing(k);
-    if (scenario == SCENARIO_RESIZE_IN_BLANK && k + 1 < frame_total)
+    if (commit_in_blank(scenario) && k + 1 < frame_total)
       commit_after_drain(k);
     register_done[k] = 1'b1;
   endtask
@@ -2071,6 +2108,7 @@ module tnr_tb;
         if (white_required[k] && !white_done[k] && !white_cut[k])
           report_error($sformatf("white frame %0d incomplete or missing", k));
       end
+      check_previous_sent(frame_total);
       finish_run();
     end
   end
