@@ -327,10 +327,25 @@ The table gives every finding.
        register, up to the first edge of each pixel reset, and keeps the count over further resets.
      - ``+test=overlap``, frames 0 to 2 and 21 to 26
      - passes. Before the fix frame 0 did not set ``prev_underrun`` and frames 1 and 2 were wrong.
+   * - DR-27
+     - Previous-white beat count past a frame
+     - Frames of 28 x 10. DMA ends frame 2's previous white after 38 of its 280 beats and starts frame
+       3's at once. The port judged frame 3's ``tuser`` but went on counting frame 2, so after 242 beats
+       of frame 3 it held ``s_prev_tready`` low until raw frame 4 started. Frame 3 underran, and so did
+       every later frame. A late frame whose rest came after a narrower set was applied was likewise
+       counted at the new width.
+     - serious
+     - Every frame start that leaves the port register restarts the count, and the restart replaces the
+       old count's end. Each count keeps the width with which it started.
+     - ``+test=dma``, frames 27 to 32 (frame 29 cut after 38 beats) and 33 to 38 (the rest of frame
+       35 after a commit of 17 x 10 in its blanking)
+     - passes. Before the fix frames 30 to 32 and 36 to 38 set ``prev_underrun`` and DMA was left
+       holding part of frames 32 and 38.
 
 The status gives the testbench results at commit c06d9bd and, for DR-04, DR-11 and DR-12, the first full
 pass to GDS (runs.csv runs 17 and 20). DR-10 gives release 1.2's final database, whose tree was rebuilt
 in release 1.1 for that target (runs/clock-structure.rst). DR-22 was a known weakness at RTL freeze. Its fix came
 after the freeze, with the failing ``+test=resync`` as the reason, and its status is that of the RTL with
 the fix. DR-23 to DR-26 were found in the RTL of release 1.1 and fixed for release 1.2, each with a
-failing case of ``+test=overlap`` as the reason (runs/functional-repairs.rst).
+failing case of ``+test=overlap`` as the reason (runs/functional-repairs.rst). DR-27 was found in the RTL
+of release 1.2 and fixed for release 1.3, with the failing frames of ``+test=dma`` as the reason.

@@ -68,7 +68,9 @@ up to 32 beats ahead.
 
 A late or interrupted previous-white frame costs only that frame's filtering. The engine flags
 ``prev_underrun`` or ``prev_marker``, passes the rest of the frame through with no temporal filtering,
-and drops beats up to the next ``tuser``. A frame that arrives too late for its raw frame is dropped
+and drops beats up to the next ``tuser``. Beats of a late frame that are still to come when the next raw
+frame starts are taken and dropped ahead of that frame's own, which then underruns as well if its row 0
+is not in the FIFO by the start of raw row 1. A frame that arrives too late for its raw frame is dropped
 whole. A raw frame that the engine discards (an early start of frame, or one during the reload after a
 pixel reset) is not counted, so the next previous-white frame is held until the next raw frame starts.
 
