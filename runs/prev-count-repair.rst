@@ -60,6 +60,12 @@ Every frame start that leaves the port register now restarts the count and
 replaces the old count's end in that cycle, and the row reload takes
 ``frame_columns``, the width latched when the count restarted (commit
 5b9a581, 12 more flops). The specification's previous-white pairing says so.
+The other counts that span a frame were read for the same pattern. The
+sequencer's line and column counts and the white FIFO's column restart at
+every frame start and run only while their frame is in flight, when no set
+is applied, and the period timer already keeps its own L and F (DR-23), so
+the previous-white port was the only count that a frame outside the
+engine's pace could carry past a new set.
 Both sequences end in both resets (frame 32 is a restart in the blanking), so
 that a pairing left wrong by the first cannot hide a fault in the second. The
 bench also checks, at each DMA restart and at the end of every run, that DMA
@@ -76,11 +82,15 @@ other eleven runs                         BENCH PASS           BENCH PASS
 bench runs in sign-off                    (not run)            12 of 12
 coverage, lines and branches              (not run)            100%, 99.4%
 mutants, all and control                  (not run)            30 of 30, 20 of 20
+gate simulation, both netlists            (not run)            24 of 24
 ========================================  ===================  =====================
 
-The repaired figures are those of a ``signoff run --only
-lock,design,bench,coverage,mutants`` on the commit that appended the
-sequences. A wider sweep of the repaired RTL in scratch builds (cut points of
+The repaired figures of the bench, coverage and mutants are those of a
+``signoff run --only lock,design,bench,coverage,mutants`` on the commit
+that appended the sequences, and sign-off in the clean build of release
+1.3 gave the same (runs.csv run 117). Its gate simulation ran every run,
+``+test=dma`` among them, on the synthesized and the final netlist from
+three random starts and from all ones. A wider sweep of the repaired RTL in scratch builds (cut points of
 1 to 279 beats, stalls after beats 1 to 419 resumed 1 to 250 cycles later)
 failed only where the rest of the late frame was still arriving when the next
 raw frame started. That frame's own previous white then comes behind it, and

@@ -604,3 +604,79 @@ with ``lock`` comparing the locked files. The views on the same build
 ``make views-bad`` rejected the truncated LEF. ``make picture`` drew
 52,211 cells and 969 tree cells, and the PNG is byte-identical to the
 committed runs/layout_final.png of run 111, so it was not committed again.
+
+22. Release 1.3 builds
+----------------------
+
+Release 1.3 changes only the previous-white port's beat count
+(runs/prev-count-repair.rst) and adds twelve frames to the bench run
+``+test=dma``. Synthesis gave 34,795 cells against 34,738 for release
+1.2, and the flow ran unchanged.
+
+Run 116 is ``make signoff THREADS=14 SIGNOFF_CORES=14`` in a fresh clone
+of commit 5b9a581 with an empty build folder, 5,093 s (1 h 24 min 53 s),
+make exit 0, peak resident memory 25.8 GB. While its ECO stage ran, the
+clone was moved to commit 0d11a77, which adds the bench frames and
+documents and changes no stage's input, so its sign-off run judged the new
+bench. The stages went as follows.
+
+============================  =========  =============================================
+Stage                         Time       Worst setup and hold in the stage's report
+============================  =========  =============================================
+placement                     159 s      -14.9 ps, -15.0 ps (release 1.2: -7.6, -14.9)
+clock tree                    302 s      -0.5 ps, -12.1 ps (release 1.2: -1.3, -8.0)
+global route                  318 s      -1.7 ps, +25.0 ps (release 1.2: +0.2, +25.0)
+detailed route                1,171 s    +23.1 ps, +1.9 ps (release 1.2: +10.7, +7.3)
+ECO with whole-die reroute    1,257 s    -4.9 ps, +6.7 ps
+hold stage                    179 s      +19.2 ps, +6.7 ps
+finish                        260 s      +19.2 ps, +6.7 ps
+============================  =========  =============================================
+
+The ECO's reroute left setup at -4.9 ps (release 1.2: +2.2 ps, with hold
+at -0.5 ps, mended by 30 swaps and one resize). The hold stage mended it
+with two threshold swaps on a copy of the ECO's database, with no net
+rerouted::
+
+    eco_hold: 2 threshold swaps and 0 resized or moved cells made on a copy of the ECO's database, 0 nets to reroute
+
+The sign-off run ended::
+
+    SIGNOFF PASS blanding_tnr: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+with setup at +19.2 ps (``applied[2]`` to ``u_raw_lines.line_address_q[4]``),
+hold at +6.75 ps at FF in both modes (a raw line's write-data register to
+the next macro's ``wd_in[140]``), +42.5 ps at SS, clock-pin slew 34.7 ps,
+port-register skew 32.7 ps, IR 0.91% and 0.82%, drc 0 and LVS pass, and
+gate simulation of the twelve runs on both netlists passed. The project's
+checks printed ``SCAN PASS``, ``XCHECK PASS``, ``PHYSICAL PASS``
+(``clk_pix`` 285.7 ps and 74.0 ps, enable flop at 250.2 ps, ``clk_reg``
+134.9 ps and 27.5 ps, SLVT 2.4%, root gate +370.1 ps), ``POWER PASS``
+(full load 20.227 mW, idle 1.155 mW or 5.7%, half rate 10.876 mW or
+53.8%, static spatial 0.400 of 3.161 mW or 12.7%, 9,459 of 9,506 flops
+gated) and ``STAGE SLACK PASS``, and each bad-input run failed as it
+must.
+
+Run 117 is the clean build of the release: one uninterrupted ``make
+signoff THREADS=14 SIGNOFF_CORES=14`` in a fresh clone of commit 2e84e9d
+with an empty build folder, 4,432 s (1 h 13 min 52 s), make exit 0, peak
+resident memory 25.5 GB. The stages took: synthesis 26 s, floorplan 13 s,
+grid 65 s, placement 140 s, clock tree 205 s, global route 194 s,
+detailed route 975 s, ECO 1,089 s, hold stage 150 s and finish 250 s; the
+sign-off run, the floorplan check, the project's checks and their
+bad-input runs took the remaining 1,325 s. Run 116 shared the host with
+testbench jobs during its route and ECO. Every
+database from ``1_synth.v`` to ``7_final.odb`` and every stage stamp has
+the same md5 as run 116's, and ``7_final.gds`` and ``7_final.spef`` differ
+only in their date stamps. The sign-off run ended::
+
+    SIGNOFF PASS blanding_tnr: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+and of its 97 figures only the RTL simulation's run time differs from run
+116's (5.16 s against 4.97 s). The project's checks and bad-input runs
+printed the same lines as in run 116.
+
+The views on run 117's build (run 119, 303 s) read back with VIEWS PASS
+(48 items), the Liberty within 3.0 ps of flat timing at WC (on
+``m_white_tuser`` clock to output), 2.2 ps at TC and 1.7 ps at BC, and
+``make views-bad`` rejected the truncated LEF. ``make picture`` drew
+52,017 cells and 986 tree cells, committed as runs/layout_final.png.

@@ -11,29 +11,26 @@ doc/interface.rst, the integration notes doc/integration.rst and the design revi
 
 ![Final layout: macros, cells by unit and the clk_pix tree](runs/layout_final.png)
 
-The picture is the final database of run 112 (the clean build of release 1.2 at commit ae12798), drawn by
-`make picture` (scripts/layout_final.py, run 114): the six line-buffer macros, the standard cells
+The picture is the final database of run 117 (the clean build of release 1.3 at commit 2e84e9d), drawn by
+`make picture` (scripts/layout_final.py, run 119): the six line-buffer macros, the standard cells
 coloured by the unit that holds them, and the `clk_pix` tree from its buffers and gates to their loads. The
 placed database with its clock tree of an earlier build is runs/layout_cts.png (drawn by the same scripts),
 and the placed picture of run 9 is runs/layout_place.png.
 
-**Sign-off status.** Release 1.2 carries four functional repairs found in release 1.1
-(doc/design_review.rst, DR-23 to DR-26; runs/functional-repairs.rst): the frame period runs on the L and
-F of the frame that started it, the handshake outputs are low from the first cycle of a reset, an
-abandon on a frame's start beat counts against that frame, and frame starts lost in pixel resets are
-counted over any number of resets. The new run `+test=overlap` failed on release 1.1's RTL in each of the
-four cases and passes on the repaired RTL and on both netlists. The build is one uninterrupted
-`make signoff THREADS=14 SIGNOFF_CORES=14` in a fresh clone of commit ae12798 with an empty build folder
-(run 112, 1 h 38 min 12 s, make exit 0; runs/release-build.rst, section 21). Its sign-off run ended
-**SIGNOFF PASS** (28 passed; lock, frozen, antenna, rebuilt, levels and faults not applicable), and the
-project's own checks and their bad-input runs passed. Every database from synthesis to the final one has
-the same md5 as that of the stepwise build of runs 104, 108 and 109, so the figures of the two are the
-same. The release run on run 112's build (run 113, with the locked limits compared) ended **SIGNOFF PASS**
-under the release bars (29 passed; `lock` compared the locked files). `make views` read every view back
-with VIEWS PASS, and the Liberty lies within 2.9 ps of flat timing (run 114). signoff/pending is empty.
+**Sign-off status.** Release 1.3 repairs the previous-white port's beat count (doc/design_review.rst,
+DR-27; runs/prev-count-repair.rst). Every frame start that the port takes now restarts the count, and each
+count keeps the width with which it started, so a frame that DMA ends early, or the rest of a late frame
+that arrives after a new size is applied, costs only that frame's filtering. Frames 27 to 38 of the run
+`+test=dma` failed on release 1.2's RTL and pass on the repaired RTL and on both netlists. The build is
+one uninterrupted `make signoff THREADS=14 SIGNOFF_CORES=14` in a fresh clone of commit 2e84e9d with an
+empty build folder (run 117; runs/release-build.rst, section 22). Its sign-off run ended **SIGNOFF PASS**
+(28 passed; lock, frozen, antenna, rebuilt, levels and faults not applicable), and the project's own
+checks and their bad-input runs passed. The release run on run 117's build (run 118, with the locked
+limits compared) ended **SIGNOFF PASS** under the release bars. `make views` read every view back with
+VIEWS PASS (run 119). signoff/pending is empty.
 
 The ECO's whole-die reroute moves clock and signal wires by tens of picoseconds, which the first builds of
-the repaired RTL showed as setup misses at clock-gate enables, an 81.5 ps `clk_pix` skew and one 370.9 ps
+release 1.2's RTL showed as setup misses at clock-gate enables, an 81.5 ps `clk_pix` skew and one 370.9 ps
 net (runs 101 to 108). The ECO now repairs setup with 15 ps to spare and slew again after its hold
 buffers, and the hold stage, which times the rerouted database, mends setup, hold, slew and early clock
 leaves by threshold swaps (a drive-strength step where a swap is not enough). A swap keeps the cell's
@@ -50,54 +47,55 @@ What is open (runs/eco-closure.rst, section 17, and runs/clock-structure.rst, se
 
 - The hold stage's fallback to a whole-die route was forced once on a scratch copy (run 93). It took the
   fallback and routed with no violation, but ended with hold at -3.7 ps in its own report, since nothing
-  repairs hold after that route. Neither release build fell back. The project's check `make stage-slack`
+  repairs hold after that route. No release build fell back. The project's check `make stage-slack`
   (part of `make checks`, so of `make signoff`) now fails a build whose hold stage or finish report has
   negative slack (run 115), but the stage itself still passes.
 - The free clock's root stages are a chain of four buffers at the pin, set on placement parasitics. On the
   routed database they leave the free side about 17 ps later than the gated side.
+- The rest of a late previous-white frame that is still arriving when the next raw frame starts can cost
+  that frame its filtering too (integration notes, DMA), and no bench run holds such a case.
 
 **RTL freeze is declared** on the RTL of commit c06d9bd, and the die outline was frozen with it. Each RTL
 change after the freeze had a failing test as its reason, and each is a row of the design review
-(doc/design_review.rst, DR-22 to DR-27). The die outline is 255.366 x 171.720 um (43,851 um2), with a core of 251.046 x 167.400 um (3:2,
-42,025 um2) that 54% utilization of cells and macros gives.
+(doc/design_review.rst, DR-22 to DR-27). The die outline is 255.366 x 171.720 um (43,851 um2), with a
+core of 251.046 x 167.400 um (3:2, 42,025 um2) that 54% utilization of cells and macros gives.
 
 ## Targets and results
 
 The table gives each target of the specification against the latest measured figure, with the run that
-made it. Sign-off figures come from run 112 (the whole `signoff run` inside the clean `make signoff` of release
-1.2), the project's own checks from the same run on the same database with its SPEF, and the views from
-run 114 (`make views` on that build). Release 1.1's figures are given where they differ in a way that
-matters.
+made it. Sign-off figures come from run 117 (the whole `signoff run` inside the clean `make signoff` of release
+1.3), the project's own checks from the same run on the same database with its SPEF, and the views from
+run 119 (`make views` on that build).
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| Throughput | 1 pixel a cycle | 1.0000 | sign-off bench, run 112 | met |
-| Latency past two line periods | at most 48 cycles, fixed | 24, same for every pixel | sign-off bench and goals, run 112 | met |
-| Output bit-exact against the model | every compared beat | all twelve runs pass | sign-off bench, run 112 | met |
-| Gate simulation, synthesized and final netlists | every run passes | 24 of 24 items | sign-off gatesim, run 112 | met |
-| Size | about 35,000 cells with scan (ceiling 70,000) | 34,731 synthesized, 52,211 placed with the flow's buffers | sign-off size and placement, run 112 | within the ceiling |
-| Line and branch coverage | at least 90% each | 100% of lines, 99.4% of branches | sign-off coverage, run 112 | met |
-| Mutants | 26 of 30, 14 of 20 in control | 100% and 100% | sign-off mutants, run 112 | met |
-| Setup, both modes, SS | no negative slack | +11.8 ps (func, at a clock gate's enable), +580.2 ps (shift) | sign-off slack, run 112 | met |
-| Hold, both modes, SS and FF | no negative slack | +5.3 ps at FF (func), +5.1 ps at FF (shift), +41.2 ps at SS (func) | sign-off slack, run 112 | met |
-| Clock-pin slew at TT | at most 60 ps | 37.0 ps at most | sign-off clocks, run 112 | met |
-| Port-register skew, clk_pix | within 5% of the period (46.3 ps) | 27.0 ps at SS | sign-off clocks, run 112 | met |
-| clk_pix insertion delay | at most 350 ps | 286.3 ps (release 1.1: 277.6 ps) | scripts/physical.tcl, run 112 | met |
-| clk_pix skew | within 80 ps | 73.8 ps, enable flop and macros included (release 1.1: 70.0 ps) | scripts/physical.tcl, run 112 | met |
-| clk_reg insertion, skew | 350 ps, 80 ps | 136.7 ps, 31.3 ps | scripts/physical.tcl, run 112 | met |
-| Root gate enable slack | at least 0 | +344.3 ps | scripts/physical.tcl, run 112 | met |
-| SLVT share | under 32% of cells | 2.5% | scripts/physical.tcl, run 112 | met |
-| Static IR drop | within 2% per rail | VDD 0.99% (6.92 mV), VSS 0.81% (5.70 mV) | sign-off ir, run 112 | met |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | met (worst slew 317.3 ps against 320 ps at SS; 370.9 ps in run 108, before the hold stage's slew swaps) | sign-off electrical, run 112 | met |
-| Router violations, opens, LVS | none | 0, 0 of 53,841 nets, LVS pass | sign-off routing and lvs, run 112 | met |
-| DRC | no error | 0 (258 rules of the deck ran; 58,678 markers of the deck's stock classes, which sign-off sets aside) | sign-off drc, run 112 | met |
-| Outline | die at most 43,851.5 um2 (sign-off goal) | 43,851 um2, 57.9% utilization after the flow's buffers | sign-off goals and placement, run 112 | met |
-| Full-load power | (figure) | 20.26 mW standard cells at TT (estimate); sign-off's total with the macros' model 34.25 mW | scripts/power.sh and sign-off power, run 112 | recorded |
-| Idle power | at most 15% of full load | 5.8% (1.17 mW, estimate) | scripts/power.sh, run 112 | met, estimate |
-| Half-rate power | at most 60% of full load | 53.8% (10.90 mW, estimate) | scripts/power.sh, run 112 | met, estimate |
-| Flops behind a clock gate | at least 95% | 99.5% (9,447 of 9,494) | scripts/power.sh, run 112 | met |
-| Static-scene spatial power | at most 20% of full motion | 12.4% (0.39 of 3.15 mW, estimate) | scripts/power.sh, run 112 | met, estimate |
-| Liberty against flat timing | (recorded) | at most 2.9 ps (WC), 2.1 (TC), 1.7 (BC), all on `m_white_tvalid` clock to output | make views, run 114 | recorded |
+| Throughput | 1 pixel a cycle | 1.0000 | sign-off bench, run 117 | met |
+| Latency past two line periods | at most 48 cycles, fixed | 24, same for every pixel | sign-off bench and goals, run 117 | met |
+| Output bit-exact against the model | every compared beat | all twelve runs pass | sign-off bench, run 117 | met |
+| Gate simulation, synthesized and final netlists | every run passes | 24 of 24 items | sign-off gatesim, run 117 | met |
+| Size | about 35,000 cells with scan (ceiling 70,000) | 34,788 synthesized, 52,017 placed with the flow's buffers | sign-off size and placement, run 117 | within the ceiling |
+| Line and branch coverage | at least 90% each | 100% of lines, 99.4% of branches (517 of 520) | sign-off coverage, run 117 | met |
+| Mutants | 26 of 30, 14 of 20 in control | 100% and 100% | sign-off mutants, run 117 | met |
+| Setup, both modes, SS | no negative slack | +19.2 ps (func, `applied` to a raw line address register), +589.3 ps (shift) | sign-off slack, run 117 | met |
+| Hold, both modes, SS and FF | no negative slack | +6.75 ps at FF (func and shift, into a raw line macro's write data), +42.5 ps at SS (func) | sign-off slack, run 117 | met |
+| Clock-pin slew at TT | at most 60 ps | 34.7 ps at most | sign-off clocks, run 117 | met |
+| Port-register skew, clk_pix | within 5% of the period (46.3 ps) | 32.7 ps at SS | sign-off clocks, run 117 | met |
+| clk_pix insertion delay | at most 350 ps | 285.7 ps | scripts/physical.tcl, run 117 | met |
+| clk_pix skew | within 80 ps | 74.0 ps, enable flop and macros included | scripts/physical.tcl, run 117 | met |
+| clk_reg insertion, skew | 350 ps, 80 ps | 134.9 ps, 27.5 ps | scripts/physical.tcl, run 117 | met |
+| Root gate enable slack | at least 0 | +370.1 ps | scripts/physical.tcl, run 117 | met |
+| SLVT share | under 32% of cells | 2.4% | scripts/physical.tcl, run 117 | met |
+| Static IR drop | within 2% per rail | VDD 0.91% (6.37 mV), VSS 0.82% (5.72 mV) | sign-off ir, run 117 | met |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | met (worst slew 294 ps against 320 ps at SS) | sign-off electrical, run 117 | met |
+| Router violations, opens, LVS | none | 0, 0 of 53,647 nets, LVS pass | sign-off routing and lvs, run 117 | met |
+| DRC | no error | 0 (258 rules of the deck ran; 58,777 markers of the deck's stock classes, which sign-off sets aside) | sign-off drc, run 117 | met |
+| Outline | die at most 43,851.5 um2 (sign-off goal) | 43,851 um2, 57.9% utilization after the flow's buffers | sign-off goals and placement, run 117 | met |
+| Full-load power | (figure) | 20.23 mW standard cells at TT (estimate); sign-off's total with the macros' model 34.22 mW | scripts/power.sh and sign-off power, run 117 | recorded |
+| Idle power | at most 15% of full load | 5.7% (1.16 mW, estimate) | scripts/power.sh, run 117 | met, estimate |
+| Half-rate power | at most 60% of full load | 53.8% (10.88 mW, estimate) | scripts/power.sh, run 117 | met, estimate |
+| Flops behind a clock gate | at least 95% | 99.5% (9,459 of 9,506) | scripts/power.sh, run 117 | met |
+| Static-scene spatial power | at most 20% of full motion | 12.7% (0.40 of 3.16 mW, estimate) | scripts/power.sh, run 117 | met, estimate |
+| Liberty against flat timing | (recorded) | at most 3.0 ps (WC, on `m_white_tuser` clock to output), 2.2 (TC), 1.7 (BC) | make views, run 119 | recorded |
 
 The power figures are standard cells only at TT, from bench activity replayed on the routed netlist with its
 extracted SPEF (workload: the first power frame of the workload run, 56,250 cycles; idle: the 30,000 cycles
@@ -126,6 +124,13 @@ Closed:
 - The `clk_pix` tree rebuilt with cloned gates, matched stages and root-only trees (runs/clock-structure.rst:
   a diagnosis by sink population, run 89, and three attempts judged at global route, runs 90 to 92), and the
   far-sink step no longer taking a buffer's input for a sink.
+- The previous-white port's beat count (DR-27): every frame start that the port takes restarts it, and
+  each count keeps the width with which it started. Frames 27 to 38 of `+test=dma` failed on release
+  1.2's RTL and pass on the repaired RTL and on both netlists (runs/prev-count-repair.rst, run 117).
+- One uninterrupted clean `make signoff` of release 1.3 (commit 2e84e9d) from an empty build folder (run
+  117, 1 h 13 min 52 s): the whole sign-off run SIGNOFF PASS, the project's own checks, `make stage-slack`
+  among them, and their bad-input runs passed, make exit 0; the release run on the same build, with the
+  locked limits compared: SIGNOFF PASS (run 118); its views read back with VIEWS PASS (run 119).
 - One uninterrupted clean `make signoff` of release 1.2 (commit ae12798) from an empty build folder (run
   112, 1 h 38 min 12 s): the whole sign-off run SIGNOFF PASS, the project's own checks and their bad-input
   runs passed, make exit 0; the release run on the same build, with the locked limits compared: SIGNOFF
@@ -157,29 +162,45 @@ Open:
 - After the fallback the hold stage does not repair hold again: run 93 ended at -3.7 ps in the stage's own
   report while the stage passed. Neither release build fell back. `make stage-slack` (scripts/stage_slack.py,
   in `make checks`) reads the hold stage's and the finish's reports and fails on any negative slack, and its
-  bad-input run rejects a copy of the report with run 93's -3.7 ps (run 115); it was added after run 112,
-  so that build's `make signoff` did not run it. The stage still writes its stamp and does not repair the
-  miss.
+  bad-input run rejects a copy of the report with run 93's -3.7 ps (run 115), and it passed inside run
+  117's `make signoff`. The stage still writes its stamp and does not repair the miss.
 - The held-wire reroute is blind to corner spacing against the held wiring (the router's checker applies
   that rule only between ordinary nets; runs/corner-spacing-probe.tcl, run 80), so its rounds can grow
   instead of shrinking; the ECO therefore routes the whole die (18 min in run 95), and the
   hold stage falls back to that when its rounds leave markers.
 - The free clock's four root stages are matched on placement parasitics and leave the free side about 17 ps
   late on the routed database; a trunk built by hand with a spine up each channel was not written.
+- Beats of a late previous-white frame that are still to come when the next raw frame starts are taken
+  and dropped ahead of that frame's own, which then underruns as well if its row 0 is late (integration
+  notes, DMA). Scratch sweeps of the repaired RTL showed it, and no bench run holds such a case.
+- Three branches are reached by no run (sign-off coverage, run 117): the count's restart for a parked
+  frame start with no beat waiting behind it, and the saturation of the motion count and of a histogram
+  bin, which no frame that the 12-bit size registers allow can reach.
 - A placement that follows the data flow (moderate density with regions or padding for the hot units) was
   not tried: global route uses 12.5% of the routing resources with no overflow (run 95), so it cannot judge
   the change, and only a detailed route can.
 
+## Release 1.3
+
+Release 1.3 is the commit at the top of main that carries this README. Its RTL is that of commit 5b9a581,
+and its constraints and flow are those of release 1.2; the commits after 5b9a581 change the testbench,
+its cases, the records and the documents, none of which is a stage's input. Its build is run 117, one
+uninterrupted `make signoff` in a fresh clone of commit 2e84e9d with an empty build folder
+(runs/release-build.rst, section 22); its sign-off run is the one inside run 117, its release run run
+118 and its views run 119. Run 116, the same command started at commit 5b9a581, gave the same databases.
+Release 1.2 had no ECO script or patch outside its flow, so none is left over. The flow's own ECO and
+hold stages find every object by query and ran again on this build.
+To rebuild it, give the three commands under Release 1.1 in a fresh checkout of this commit with an
+empty build folder.
+
 ## Release 1.2
 
-Release 1.2 is the commit at the top of main that carries this README. Its design, constraints and flow
-are those of commit fbe50d6; the commits after it change only records and documents, and commit 1040d03
-adds the project's check `make stage-slack`, which is no stage's input. Its build is run
-112, one uninterrupted `make signoff` in a fresh clone of commit ae12798 with an empty build folder
-(runs/release-build.rst, section 21); its sign-off run is the one inside run 112, its release run run 113
-and its views run 114. The stepwise build before it (runs 104, 108 and 109, sections 19 and 20) gave the
-same databases. To rebuild it, give the three commands under Release 1.1 in a fresh checkout of this
-commit with an empty build folder.
+Release 1.2 is commit 2a95357. Its design, constraints and flow are those of commit fbe50d6; the commits
+after it change only records and documents, and commit 1040d03 adds the project's check `make
+stage-slack`, which is no stage's input. Its build is run 112, one uninterrupted `make signoff` in a
+fresh clone of commit ae12798 with an empty build folder (runs/release-build.rst, section 21); its
+sign-off run is the one inside run 112, its release run run 113 and its views run 114. To rebuild it,
+give the three commands under Release 1.1 in a fresh checkout of 2a95357 with an empty build folder.
 
 ## Release 1.1
 
@@ -227,7 +248,7 @@ reroute's router-verdict check and its database check on bad inputs (`reroute-ch
 | `make views` | every hand-off view (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, the SDC of each mode, the model) read back in fresh sessions, and the Liberty compared with flat timing |
 | `make views-bad` | the read-back on a copy of the views with a truncated LEF, which must fail |
 | `make picture` | the final layout picture (build/blanding_tnr/layout_final.png) |
-| `make signoff` | every stage to GDS, then the whole `signoff run`, the project's checks and their bad-input runs (at fourteen threads, run 112: synthesis to global route 16 min, route 22 min, ECO with its whole-die reroute 22 min, hold stage 6 min, finish 5 min, then the whole sign-off run, the floorplan check and the project's checks 27 min, 1 h 38 min in all; release 1.1 took 1 h 26 min, run 95) |
+| `make signoff` | every stage to GDS, then the whole `signoff run`, the project's checks and their bad-input runs (at fourteen threads, run 117: synthesis to global route 11 min, route 16 min, ECO with its whole-die reroute 18 min, hold stage 3 min, finish 4 min, then the whole sign-off run, the floorplan check and the project's checks 22 min, 1 h 14 min in all; run 116, beside testbench jobs, took 1 h 25 min, and release 1.2 1 h 38 min, run 112) |
 | `make checks`, `make checks-bad` | scan flush, four-state check, physical report, power and the slack in the hold stage's and the finish's reports (`stage-slack`), and their bad-input runs |
 
 Databases are saved after every stage in build/blanding_tnr. The build folder is meant to be a link to a
