@@ -680,3 +680,11 @@ The views on run 117's build (run 119, 303 s) read back with VIEWS PASS
 ``m_white_tuser`` clock to output), 2.2 ps at TC and 1.7 ps at BC, and
 ``make views-bad`` rejected the truncated LEF. ``make picture`` drew
 52,017 cells and 986 tree cells, committed as runs/layout_final.png.
+
+The release run from a checkout of commit 2e84e9d, with the build folder
+linked to run 117's (run 118, 1,744 s), ended::
+
+    SIGNOFF PASS blanding_tnr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with ``lock`` comparing the locked files. The commits after 2e84e9d change
+only documents, records and the layout picture.
