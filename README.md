@@ -26,7 +26,7 @@ one uninterrupted `make signoff THREADS=14 SIGNOFF_CORES=14` in a fresh clone of
 empty build folder (run 117; runs/release-build.rst, section 22). Its sign-off run ended **SIGNOFF PASS**
 (28 passed; lock, frozen, antenna, rebuilt, levels and faults not applicable), and the project's own
 checks and their bad-input runs passed. The release run on run 117's build (run 118, with the locked
-limits compared) ended **SIGNOFF PASS** under the release bars. `make views` read every view back with
+limits compared) ended **SIGNOFF PASS** under the release bars (29 passed). `make views` read every view back with
 VIEWS PASS (run 119). signoff/pending is empty.
 
 The ECO's whole-die reroute moves clock and signal wires by tens of picoseconds, which the first builds of
@@ -160,10 +160,10 @@ Open:
 - The early-leaf step compares derated arrivals with a bound scaled by the 5% derate, so it only
   approximates the physical check's figure.
 - After the fallback the hold stage does not repair hold again: run 93 ended at -3.7 ps in the stage's own
-  report while the stage passed. Neither release build fell back. `make stage-slack` (scripts/stage_slack.py,
+  report while the stage passed. No release build fell back. `make stage-slack` (scripts/stage_slack.py,
   in `make checks`) reads the hold stage's and the finish's reports and fails on any negative slack, and its
-  bad-input run rejects a copy of the report with run 93's -3.7 ps (run 115), and it passed inside run
-  117's `make signoff`. The stage still writes its stamp and does not repair the miss.
+  bad-input run rejects a copy of the report with run 93's -3.7 ps (run 115). It passed inside run 117's
+  `make signoff`. The stage still writes its stamp and does not repair the miss.
 - The held-wire reroute is blind to corner spacing against the held wiring (the router's checker applies
   that rule only between ordinary nets; runs/corner-spacing-probe.tcl, run 80), so its rounds can grow
   instead of shrinking; the ECO therefore routes the whole die (18 min in run 95), and the
