@@ -663,7 +663,7 @@ resident memory 25.5 GB. The stages took: synthesis 26 s, floorplan 13 s,
 grid 65 s, placement 140 s, clock tree 205 s, global route 194 s,
 detailed route 975 s, ECO 1,089 s, hold stage 150 s and finish 250 s; the
 sign-off run, the floorplan check, the project's checks and their
-bad-input runs took the remaining 1,325 s. Run 116 shared the host with
+bad-input runs took the remaining 1,325 s. Run 116 ran beside
 testbench jobs during its route and ECO. Every
 database from ``1_synth.v`` to ``7_final.odb`` and every stage stamp has
 the same md5 as run 116's, and ``7_final.gds`` and ``7_final.spef`` differ
