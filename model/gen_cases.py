@@ -68,6 +68,7 @@ RESTART_IN_BLANK = 35
 HANDOVER_RESET   = 36
 PREV_CUT         = 37
 PREV_RESIZE      = 38
+OVERFLOW_FRAMES  = 39
 
 # Codes whose own frame cannot be compared bit for bit
 STRUCTURE_ONLY = {PREV_STALL, WHITE_OVERFLOW, PIXEL_RESET, PIXEL_RESET_FAST,
@@ -75,14 +76,15 @@ STRUCTURE_ONLY = {PREV_STALL, WHITE_OVERFLOW, PIXEL_RESET, PIXEL_RESET_FAST,
                   STAGED_RESET, PREV_STALL_END, OVERFLOW_END, OVERFLOW_SPAN,
                   RESET_AT_END, PREV_MARKER, LINE_STRAY, OVERFLOW_DRAIN, OVERFLOW_LONG,
                   RESEND_DEFAULTS, PARKED_RESET, PARKED_RESTART, RESET_HANDSHAKES, START_TLAST,
-                  HANDOVER_RESET, PREV_CUT, PREV_RESIZE}
+                  HANDOVER_RESET, PREV_CUT, PREV_RESIZE, OVERFLOW_FRAMES}
 
 # Codes that leave the next frame without history
 NEXT_HISTORY_LOST = {WHITE_OVERFLOW, PIXEL_RESET, PIXEL_RESET_FAST,
                      LINE_SHORT, LINE_LONG, CADENCE_SHORT, RESET_IN_BLANK,
                      STAGED_RESET, OVERFLOW_END, OVERFLOW_SPAN, RESET_AT_END, LINE_STRAY,
                      OVERFLOW_DRAIN, OVERFLOW_LONG, RESEND_DEFAULTS, PARKED_RESET,
-                     PARKED_RESTART, RESET_HANDSHAKES, START_TLAST, RESTART_IN_BLANK, HANDOVER_RESET}
+                     PARKED_RESTART, RESET_HANDSHAKES, START_TLAST, RESTART_IN_BLANK, HANDOVER_RESET,
+                     OVERFLOW_FRAMES}
 
 # Codes whose filler runs on into the next frame
 OVERFLOW_INTO_NEXT = {OVERFLOW_SPAN, OVERFLOW_DRAIN, OVERFLOW_LONG}
@@ -126,6 +128,21 @@ IDLE_AFTER = {PREV_STALL:       3000,
 
 # Cycles from a raw start of frame to a paced previous-white start
 DMA_START_LAG = 4
+
+# Idle after each frame of an OVERFLOW_FRAMES sequence, for the register side's checks
+OWED_IDLE = 600
+
+# White FIFO words (32 places and the output register) and the specification's LATENCY_EXTRA
+WHITE_FIFO_WORDS = 33
+LATENCY_EXTRA    = 24
+
+# Must match the bench: the row of an OVERFLOW_FRAMES frame at which DMA stops taking white, and
+# the Bayer beats of the last frame spanned that leave before it takes white again
+OWED_STALL_ROW     = 5
+OWED_RELEASE_BEATS = 4
+
+# Words owed beyond a full FIFO at each start spanned, and cycles from the filler's end to the next start
+OWED_MARGIN = 16
 
 
 # ----------------------------------------------------------------------------
@@ -245,12 +262,13 @@ STAGED_KNOTS  = tuple(1600 + 120 * i for i in range(16))
 # ----------------------------------------------------------------------------
 
 class Frame:
-    def __init__(self, config, raw, scenario=NONE, idle=0, dma_start_lag=0):
+    def __init__(self, config, raw, scenario=NONE, idle=0, dma_start_lag=0, stall_frames=0):
         self.config = config
         self.raw = np.asarray(raw, dtype=np.int64)
         self.scenario = scenario
         self.idle = idle
         self.dma_start_lag = dma_start_lag
+        self.stall_frames = stall_frames
         self.history_valid = True
         self.compare = True
         self.prev = None
@@ -276,6 +294,11 @@ def mark(frames):
         # Filler owed across the next start of frame overflows that frame too
         if code in OVERFLOW_INTO_NEXT and index + 2 < len(frames):
             frames[index + 2].history_valid = False
+
+        # Every frame whose start the stall spans is filler, and so is the history of the one after
+        if code == OVERFLOW_FRAMES:
+            for later in frames[index + 2:index + frame.stall_frames + 2]:
+                later.history_valid = False
 
         # A whole frame of filler is paid off before the one after it starts
         if code == OVERFLOW_LONG and index + 1 < len(frames):
@@ -333,6 +356,45 @@ def require(condition, message):
 
 def moving_share(frame):
     return frame.result.stats[0] / frame.raw.size
+
+
+def check_stall(frames, index):
+    """Filler owed at every start that an OVERFLOW_FRAMES stall spans, and none at the next one."""
+    last = index + frames[index].stall_frames
+    require(frames[index].stall_frames > 0 and last + 1 < len(frames),
+            f"the stall of frame {index} must be followed by the frames it spans and one more")
+
+    # Raw starts F x L + idle apart, and the cycle at which each white word is written
+    starts = [0]
+    for frame in frames[index:last + 1]:
+        starts.append(starts[-1] + frame.config.frame_lines * frame.config.line_length + frame.idle)
+    written = np.zeros(starts[-1], dtype=np.int64)
+    firsts = []
+    for frame, start in zip(frames[index:last + 1], starts):
+        config = frame.config
+        first = start + 2 * config.line_length + LATENCY_EXTRA + 1
+        firsts.append(first)
+        for y in range(config.height):
+            written[first + y * config.line_length:first + y * config.line_length + config.width] += 1
+    begin = firsts[0] + OWED_STALL_ROW * frames[index].config.line_length
+    release = firsts[-1] + OWED_RELEASE_BEATS
+
+    # Words held and owed, from an empty FIFO when DMA stops taking them
+    backlog = 0
+    owed_at_start = []
+    paid_off = None
+    for cycle in range(begin, len(written)):
+        if cycle in firsts[1:]:
+            owed_at_start.append(backlog - WHITE_FIFO_WORDS)
+        backlog += written[cycle]
+        if cycle >= release and backlog > 0:
+            backlog -= 1
+            if backlog == 0 and paid_off is None:
+                paid_off = cycle
+    require(min(owed_at_start) >= OWED_MARGIN, f"frame {index}: a start spanned by the stall is owed "
+            f"only {min(owed_at_start)} words of filler")
+    require(paid_off is not None and paid_off + OWED_MARGIN <= starts[-1],
+            f"frame {index}: filler is still owed at the raw start of frame {last + 1}")
 
 
 # ----------------------------------------------------------------------------
@@ -445,6 +507,31 @@ def case_dma():
     for index, (code, config, lag) in enumerate(steps):
         size = dict(width=config.width, height=config.height)
         frames.append(Frame(config, small_scene(index, "dma", size), code, dma_start_lag=lag))
+
+    # DMA stops taking white at row 5 of the first frame and takes it again a few words into row 0
+    # of the frame two starts later, so that filler is owed across both starts. In the second
+    # sequence that frame is narrower. In the third the stall spans three starts of three widths.
+    # The idle lets the register side finish each frame before the next starts, so that the starts
+    # keep the spacing that check_stall assumes.
+    owed_wide = sizes(width=52, height=8, line_length=76, frame_lines=11)
+    owed_narrow = sizes(width=32, height=8, line_length=76, frame_lines=11)
+    owed_small = sizes(width=16, height=8, line_length=40, frame_lines=11)
+    owed_wider = sizes(width=24, height=8, line_length=40, frame_lines=11)
+    owed_middle = sizes(width=20, height=8, line_length=40, frame_lines=11)
+    owed_steps = [(2, [owed_wide] * 5),
+                  (2, [owed_wide] * 2 + [owed_narrow] * 3),
+                  (3, [owed_middle, owed_small, owed_wider] + [owed_middle] * 3)]
+    owed = []
+    for stall, configs in owed_steps:
+        for position, config in enumerate(configs):
+            index = len(frames)
+            size = dict(width=config.width, height=config.height)
+            frame = Frame(config, small_scene(index, "dma", size), idle=OWED_IDLE)
+            if position == 0:
+                frame.scenario = OVERFLOW_FRAMES
+                frame.stall_frames = stall
+                owed.append(frame)
+            frames.append(frame)
     run("dma", frames)
 
     # Filtering after the cut and after the late frame
@@ -454,8 +541,11 @@ def case_dma():
         require(distinct(frame, history_valid=False), "an underrun after the cut frame leaves no trace")
     other = random_white(seed_of("dma", "other"), after_cut[0].prev.shape)
     require(distinct(after_cut[0], prev=other), "the history of the frame after the cut leaves no trace")
-    for frame in frames[codes.index(PREV_RESIZE) + 1:]:
+    for frame in frames[codes.index(PREV_RESIZE) + 1:frames.index(owed[0])]:
         require(distinct(frame, history_valid=False), "an underrun after the late frame leaves no trace")
+
+    for frame in owed:
+        check_stall(frames, frames.index(frame))
     return frames
 
 
@@ -595,7 +685,7 @@ def frame_record(frame):
     record = [config.width, config.height, config.line_length, config.frame_lines,
               config.wmin, config.slope, config.sp_thr, config.hist_shift, *config.knots,
               int(frame.history_valid), int(frame.compare), frame.idle, frame.scenario,
-              frame.dma_start_lag]
+              frame.dma_start_lag, frame.stall_frames]
     return record + [0] * (model.FRAME_RECORD - len(record))
 
 

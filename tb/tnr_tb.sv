@@ -85,6 +85,7 @@ module tnr_tb;
   localparam int SCENARIO_HANDOVER_RESET   = 36;
   localparam int SCENARIO_PREV_CUT         = 37;
   localparam int SCENARIO_PREV_RESIZE      = 38;
+  localparam int SCENARIO_OVERFLOW_FRAMES  = 39;
 
   // Scenario timing
   localparam int PREV_STALL_CYCLES  = 2000;
@@ -117,6 +118,8 @@ module tnr_tb;
   localparam int PREV_CUT_BEATS     = 38;
   localparam int PREV_RESIZE_BEATS  = 234;
   localparam int PREV_RESUME_LAG    = 100;
+  localparam int OWED_STALL_ROW     = 5;
+  localparam int OWED_RELEASE_BEATS = 4;
 
   // Statistics a frame must deliver
   localparam int STATS_NONE     = 0;
@@ -250,6 +253,7 @@ module tnr_tb;
   int          frame_idle       [MAX_FRAMES];
   int          frame_scenario   [MAX_FRAMES];
   int          dma_start_lag    [MAX_FRAMES];
+  int          stall_frames     [MAX_FRAMES];
   bit          frame_compare    [MAX_FRAMES];
   int          pixel_base       [MAX_FRAMES];
   int          row_base         [MAX_FRAMES];
@@ -258,6 +262,8 @@ module tnr_tb;
   // What each frame is held to
   bit          data_checked     [MAX_FRAMES];
   bit          filler_allowed   [MAX_FRAMES];
+  bit          filler_owed      [MAX_FRAMES];
+  bit          start_exact      [MAX_FRAMES];
   bit          bayer_required   [MAX_FRAMES];
   bit          white_required   [MAX_FRAMES];
   bit          output_forbidden [MAX_FRAMES];
@@ -473,7 +479,7 @@ module tnr_tb;
       SCENARIO_PREV_MARKER:
         return 8'(1 << PREV_MARKER);
       SCENARIO_WHITE_OVERFLOW, SCENARIO_OVERFLOW_END, SCENARIO_OVERFLOW_SPAN, SCENARIO_OVERFLOW_DRAIN,
-      SCENARIO_OVERFLOW_LONG:
+      SCENARIO_OVERFLOW_LONG, SCENARIO_OVERFLOW_FRAMES:
         return 8'(1 << WHITE_OVERFLOW);
       SCENARIO_PIXEL_RESET, SCENARIO_PIXEL_RESET_FAST, SCENARIO_RESET_IN_BLANK, SCENARIO_STAGED_RESET,
       SCENARIO_RESET_AT_END, SCENARIO_PARKED_RESET, SCENARIO_PARKED_RESTART, SCENARIO_RESET_HANDSHAKES,
@@ -521,7 +527,7 @@ module tnr_tb;
 
   function automatic bit overflow_scenario(int scenario);
     return scenario inside {SCENARIO_WHITE_OVERFLOW, SCENARIO_OVERFLOW_END, SCENARIO_OVERFLOW_SPAN,
-                            SCENARIO_OVERFLOW_DRAIN, SCENARIO_OVERFLOW_LONG};
+                            SCENARIO_OVERFLOW_DRAIN, SCENARIO_OVERFLOW_LONG, SCENARIO_OVERFLOW_FRAMES};
   endfunction
 
   function automatic bit overflow_into_next(int scenario);
@@ -564,6 +570,7 @@ module tnr_tb;
     int longest_period;
     int scenario;
     int previous;
+    int owed_through;
 
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "";
@@ -599,6 +606,7 @@ module tnr_tb;
     rows = 0;
     total_period = 0;
     longest_period = 0;
+    owed_through = -1;
     for (int k = 0; k < frame_total; k++) begin
       int base;
       base = k * RECORD_WORDS;
@@ -610,6 +618,7 @@ module tnr_tb;
       frame_idle[k]     = int'(frame_records[base + 26]);
       frame_scenario[k] = int'(frame_records[base + 27]);
       dma_start_lag[k]  = int'(frame_records[base + 28]);
+      stall_frames[k]   = int'(frame_records[base + 29]);
       pixel_base[k]     = pixels;
       row_base[k]       = rows;
 
@@ -630,11 +639,24 @@ module tnr_tb;
         return;
       end
 
+      // Filler is owed at every start that an OVERFLOW_FRAMES stall spans, and the frame after the
+      // last of them must start on time and clean
+      scenario       = frame_scenario[k];
+      previous       = k > 0 ? frame_scenario[k - 1] : SCENARIO_NONE;
+      filler_owed[k] = overflow_into_next(previous) || k <= owed_through;
+      start_exact[k] = owed_through >= 0 && k <= owed_through + 1;
+      if (scenario == SCENARIO_OVERFLOW_FRAMES) begin
+        if (stall_frames[k] < 1 || k + stall_frames[k] + 1 >= frame_total) begin
+          abort_run($sformatf("frame %0d: a stall over %0d frame starts needs that many frames and one more",
+                              k, stall_frames[k]));
+          return;
+        end
+        owed_through = k + stall_frames[k];
+      end
+
       // Frames that lose part of their output are still checked where the outcome is exact
-      scenario          = frame_scenario[k];
-      previous          = k > 0 ? frame_scenario[k - 1] : SCENARIO_NONE;
       data_checked[k]   = frame_compare[k] || overflow_scenario(scenario) || pixel_reset_scenario(scenario);
-      filler_allowed[k] = overflow_scenario(scenario) || overflow_into_next(previous);
+      filler_allowed[k] = overflow_scenario(scenario) || filler_owed[k];
       white_required[k] = frame_compare[k] || overflow_scenario(scenario);
       output_forbidden[k] = scenario == SCENARIO_START_TLAST;
 
@@ -654,7 +676,7 @@ module tnr_tb;
 
       // Filler owed across a start of frame overflows the next frame as well
       status_expected[k] = scenario_status(scenario);
-      if (overflow_into_next(previous))
+      if (filler_owed[k])
         status_expected[k][WHITE_OVERFLOW] = 1'b1;
 
       // The previous white of the frame after a lost start never comes
@@ -878,13 +900,20 @@ module tnr_tb;
   // A hold over the last rows of a frame ends once the root gate would have closed, for
   // OVERFLOW_LONG only after the next frame as well. One that reaches into the next frame ends
   // half way through its first output row, or for OVERFLOW_DRAIN just before its first word, so
-  // that filler is being written when that word comes.
+  // that filler is being written when that word comes. An OVERFLOW_FRAMES hold ends a few beats
+  // into the first Bayer row of the last frame that it spans.
   function automatic bit white_hold_over();
     int k;
     int next;
+    int last;
     int release_at;
     k = white_hold_frame;
     next = k + 1;
+    if (frame_scenario[k] == SCENARIO_OVERFLOW_FRAMES) begin
+      last = k + stall_frames[k];
+      return bayer_started[last] &&
+             (bayer_frame != last || !bayer_active || bayer_y > 0 || bayer_x >= OWED_RELEASE_BEATS);
+    end
     if (frame_scenario[k] == SCENARIO_OVERFLOW_END)
       return bayer_done[k] && pixel_cycle >= bayer_done_at[k] + GATE_CLOSED_CYCLES;
     if (next >= frame_total)
@@ -928,6 +957,13 @@ module tnr_tb;
           white_hold_frame    = k;
           return 1'b0;
         end
+      SCENARIO_OVERFLOW_FRAMES:
+        if (white_x == 0 && white_y == OWED_STALL_ROW && !white_stall_done[k]) begin
+          white_stall_done[k] = 1'b1;
+          white_holding       = 1'b1;
+          white_hold_frame    = k;
+          return 1'b0;
+        end
       SCENARIO_RESET_IN_BLANK:
         if (position >= frame_width[k] * frame_height[k] -
                         (frame_width[k] < HELD_WHITE_WORDS ? frame_width[k] : HELD_WHITE_WORDS))
@@ -949,6 +985,24 @@ module tnr_tb;
     white_active = 1'b0;
   endfunction
 
+  function automatic void start_white_frame();
+    int k;
+    k = bayer_order[white_order_count];
+    white_order_count++;
+    white_frame  = k;
+    white_x      = 0;
+    white_y      = 0;
+    white_active = 1'b1;
+
+    // Filler owed from the frame before must carry on into this one
+    if (filler_owed[k]) begin
+      if (filler_state != 1)
+        report_error($sformatf("white frame %0d starts with real words while filler is owed", k));
+    end else begin
+      filler_state = 0;
+    end
+  endfunction
+
   function automatic void take_white();
     int k;
     int index;
@@ -963,23 +1017,18 @@ module tnr_tb;
         report_error($sformatf("white start of frame at cycle %0d before its Bayer frame", pixel_cycle));
         return;
       end
-      k = bayer_order[white_order_count];
-      white_order_count++;
-      white_frame      = k;
-      white_x          = 0;
-      white_y          = 0;
-      white_active     = 1'b1;
-
-      // Filler owed from the frame before must carry on into this one
-      if (k > 0 && overflow_into_next(frame_scenario[k - 1])) begin
-        if (filler_state != 1)
-          report_error($sformatf("white frame %0d starts with real words while filler is owed", k));
-      end else begin
-        filler_state = 0;
-      end
+      start_white_frame();
     end else if (!white_active) begin
-      report_error($sformatf("white beat outside a frame at cycle %0d", pixel_cycle));
-      return;
+      if (white_order_count >= bayer_order_count) begin
+        report_error($sformatf("white beat outside a frame at cycle %0d", pixel_cycle));
+        return;
+      end
+
+      // The word after a whole frame is the next frame's first, so the frame is followed from
+      // there and the rest of its words are still checked in place
+      report_error($sformatf("white frame %0d (0, 0): tuser 0 on its first word",
+                             bayer_order[white_order_count]));
+      start_white_frame();
     end
 
     k = white_frame;
@@ -1002,8 +1051,12 @@ module tnr_tb;
                                  white_x, white_y));
         filler_state   = 1;
         filler_seen[k] = 1'b1;
-      end else if (filler_state == 1) begin
-        filler_state = 2;
+      end else begin
+        if (filler_owed[k] && white_x == 0 && white_y == 0)
+          report_error($sformatf("white frame %0d (0, 0): real word %04h while filler is owed", k,
+                                 m_white_tdata));
+        if (filler_state == 1)
+          filler_state = 2;
       end
     end
 
@@ -1266,13 +1319,16 @@ module tnr_tb;
         if (k > 0 && commit_in_blank(frame_scenario[k - 1]))
           report_error($sformatf("frame %0d starts %0d cycles later than F x L after frame %0d", k,
                                  pixel_cycle + 1 - start, k - 1));
+        if (start_exact[k])
+          report_error($sformatf("frame %0d starts %0d cycles late, which moves the filler owed across it", k,
+                                 pixel_cycle + 1 - start));
         schedule_slip += pixel_cycle + 1 - start;
         start = pixel_cycle + 1;
       end
       planned_start[k] = start;
 
       // DMA must have every white line of an overflowed frame, filler included, before the next one
-      if (k > 0 && filler_allowed[k - 1] && !overflow_into_next(frame_scenario[k - 1])) begin
+      if (k > 0 && filler_allowed[k - 1] && !filler_owed[k]) begin
         wait_slot(start);
         if (!white_done[k - 1] && !white_cut[k - 1])
           report_error($sformatf("white frame %0d incomplete at the next start of frame", k - 1));
