@@ -26,9 +26,11 @@ module tnr_white_fifo (
   output logic        m_white_tlast
 );
 
-  localparam int DEPTH      = 32;
-  localparam int ENTRY_BITS = 15;
-  localparam int OWED_BITS  = 24;
+  localparam int DEPTH       = 32;
+  localparam int ENTRY_BITS  = 15;
+  localparam int OWED_BITS   = 26;
+  localparam int RUN_BITS    = 23;
+  localparam int QUEUE_DEPTH = 6;
 
   // Write side
   logic [5:0]                       write_pointer;
@@ -39,12 +41,26 @@ module tnr_white_fifo (
   logic                             owed_is_one;
   logic                             start_owed;
   logic                             start_due;
-  logic [OWED_BITS-1:0]             start_offset;
+  logic [RUN_BITS-1:0]              start_offset;
+  logic [RUN_BITS-1:0]              run_length;
   logic [11:0]                      column;
   logic [11:0]                      last_column;
   logic [11:0]                      last_column_owed;
+  logic                             dropping;
+
+  // Owed frame starts behind the first
+  logic [RUN_BITS-1:0]              queue_offset [QUEUE_DEPTH];
+  logic                             queue_due [QUEUE_DEPTH];
+  logic [11:0]                      queue_last_column [QUEUE_DEPTH];
+  logic [2:0]                       queue_read;
+  logic [2:0]                       queue_write;
+  logic [2:0]                       queue_count;
+  logic                             queue_empty;
+  logic                             starts_full;
 
   logic                             full;
+  logic                             drop_word;
+  logic                             take;
   logic                             filler_write;
   logic                             word_write;
   logic                             owe;
@@ -56,9 +72,12 @@ module tnr_white_fifo (
   logic                             start_record;
   logic                             start_pass;
   logic                             start_count;
+  logic                             head_record;
+  logic                             queue_push;
+  logic                             queue_pop;
   logic [OWED_BITS-1:0]             owed_plus;
   logic [OWED_BITS-1:0]             owed_minus;
-  logic [OWED_BITS-1:0]             offset_minus;
+  logic [RUN_BITS-1:0]              offset_minus;
   logic                             offset_is_one;
   logic                             owed_up;
   logic                             owed_down;
@@ -79,13 +98,30 @@ module tnr_white_fifo (
 
   assign full = (write_pointer[5] != read_pointer[5]) & (write_pointer[4:0] == read_pointer[4:0]);
 
+  // Frames left out
+  // A frame that starts while seven owed starts wait is left out whole, up to
+  // the next start that finds room. The limit bounds the owed count and the
+  // start queue, since DMA may stall for any time.
+  assign queue_empty = (queue_count == 3'd0);
+  assign starts_full = start_owed & (queue_count == QUEUE_DEPTH[2:0]);
+  assign drop_word   = word_valid & (word_user ? starts_full : dropping);
+  assign take        = word_valid & ~drop_word;
+
+  always_ff @(posedge clk_core) begin
+    if (rst_pix) begin
+      dropping <= 1'b0;
+    end else if (word_valid & word_user) begin
+      dropping <= starts_full;
+    end
+  end
+
   // Overflow and filler
   // Once a word has found the FIFO full, it and every later word are owed,
   // and filler words take their places in order as space frees. Real words
   // resume only when nothing is owed.
   assign filler_write = owing & ~full;
-  assign word_write   = word_valid & ~owing & ~full;
-  assign owe          = word_valid & (owing | full);
+  assign word_write   = take & ~owing & ~full;
+  assign owe          = take & (owing | full);
 
   // Counter arithmetic
   // Every candidate value and its zero test is formed from the registers
@@ -95,7 +131,7 @@ module tnr_white_fifo (
   assign owed_minus    = owed - 1'b1;
   assign owed_is_one   = (owed == {{(OWED_BITS-1){1'b0}}, 1'b1});
   assign offset_minus  = start_offset - 1'b1;
-  assign offset_is_one = (start_offset == {{(OWED_BITS-1){1'b0}}, 1'b1});
+  assign offset_is_one = (start_offset == {{(RUN_BITS-1){1'b0}}, 1'b1});
   assign owed_up       = owe & ~filler_write;
   assign owed_down     = filler_write & ~owe;
 
@@ -115,29 +151,35 @@ module tnr_white_fifo (
     end
   end
 
-  // Frame start among the owed words
+  // Frame starts among the owed words
   // Filler takes its tlast from the column count and its tuser from the
-  // recorded place of an owed frame start, so no frame height is needed and
-  // a frame cut short by a raw error is followed correctly. Only one start
-  // is recorded, and a second one owed before the first is written is lost.
-  assign start_record = owe & word_user & (~start_owed | start_pass);
+  // recorded place of each owed frame start, so no frame height is needed and
+  // a frame cut short by a raw error is followed correctly. The first owed
+  // start counts down the filler words ahead of it. Each later one is queued
+  // with the owed words between it and the start before, and with its width.
+  assign start_record = owe & word_user;
   assign start_pass   = filler_write & start_due;
   assign start_count  = filler_write & start_owed & ~start_pass;
+  assign head_record  = start_record & (~start_owed | (start_pass & queue_empty));
+  assign queue_push   = start_record & ~head_record;
+  assign queue_pop    = start_pass & ~queue_empty;
 
   always_ff @(posedge clk_core) begin
     if (rst_pix) begin
       start_owed <= 1'b0;
     end else if (start_record | start_pass) begin
-      start_owed <= start_record;
+      start_owed <= start_record | ~queue_empty;
     end
   end
 
-  // Words owed ahead of a new start, and whether that is none
+  // Words owed ahead of the first start, and whether that is none
   always_ff @(posedge clk_core) begin
     if (rst_pix) begin
       start_due <= 1'b0;
-    end else if (start_record) begin
+    end else if (head_record) begin
       start_due <= filler_write ? owed_is_one : ~owing;
+    end else if (queue_pop) begin
+      start_due <= queue_due[queue_read];
     end else if (start_pass) begin
       start_due <= 1'b0;
     end else if (start_count) begin
@@ -145,11 +187,59 @@ module tnr_white_fifo (
     end
   end
 
+  // Owed words ahead of the first start all belong to one frame, so they fit
+  // in RUN_BITS.
   always_ff @(posedge clk_core) begin
-    if (start_record) begin
-      start_offset <= filler_write ? owed_minus : owed;
+    if (head_record) begin
+      start_offset <= filler_write ? owed_minus[RUN_BITS-1:0] : owed[RUN_BITS-1:0];
+    end else if (queue_pop) begin
+      start_offset <= queue_offset[queue_read];
     end else if (start_count) begin
       start_offset <= offset_minus;
+    end
+  end
+
+  // Words owed since the last owed start
+  always_ff @(posedge clk_core) begin
+    if (start_record) begin
+      run_length <= '0;
+    end else if (owe) begin
+      run_length <= run_length + 1'b1;
+    end
+  end
+
+  // Start queue
+  always_ff @(posedge clk_core) begin
+    if (queue_push) begin
+      queue_offset[queue_write]      <= run_length;
+      queue_due[queue_write]         <= (run_length == '0);
+      queue_last_column[queue_write] <= width_last;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (rst_pix) begin
+      queue_write <= '0;
+    end else if (queue_push) begin
+      queue_write <= (queue_write == QUEUE_DEPTH[2:0] - 3'd1) ? 3'd0 : queue_write + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (rst_pix) begin
+      queue_read <= '0;
+    end else if (queue_pop) begin
+      queue_read <= (queue_read == QUEUE_DEPTH[2:0] - 3'd1) ? 3'd0 : queue_read + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (rst_pix) begin
+      queue_count <= '0;
+    end else if (queue_push & ~queue_pop) begin
+      queue_count <= queue_count + 3'd1;
+    end else if (queue_pop & ~queue_push) begin
+      queue_count <= queue_count - 3'd1;
     end
   end
 
@@ -177,8 +267,10 @@ module tnr_white_fifo (
   // The width of an owed frame is caught with its start, because the
   // applied set may change between frames while filler is still owed.
   always_ff @(posedge clk_core) begin
-    if (start_record) begin
+    if (head_record) begin
       last_column_owed <= width_last;
+    end else if (queue_pop) begin
+      last_column_owed <= queue_last_column[queue_read];
     end
   end
 
@@ -206,7 +298,7 @@ module tnr_white_fifo (
   end
 
   assign filler_owed = owing;
-  assign overflow    = owe & core_enable;
+  assign overflow    = (owe | drop_word) & core_enable;
 
   // ==========================================================================
   // Read side (free clock)
