@@ -75,7 +75,11 @@ estimate_parasitics -global_routing
 report_check_types -max_slew -max_capacitance -violators
 repair_design -slew_margin $plan(slew_margin_percent)
 report_check_types -max_slew -max_capacitance -violators
-repair_timing -setup -repair_tns 100
+
+# Routed setup has come out up to 25 ps either side of this estimate (runs
+# 117 and 121), so the repair keeps a margin.
+set setup_margin_ps 10
+repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
 global_route -start_incremental
 set delayed [delay_late_gate_enables 5 40 10 35 BUFx2_ASAP7_75t_L]
 puts "grt: $delayed clock buffers ahead of late-enabled gates"
