@@ -144,6 +144,13 @@ OWED_RELEASE_BEATS = 4
 # Words owed beyond a full FIFO at each start spanned, and cycles from the filler's end to the next start
 OWED_MARGIN = 16
 
+# The specification's limit of owed frame starts, beyond which a frame is left out of the white stream
+OWED_STARTS = 7
+
+# White start of a frame where frame.hex word 29 does not tell it (word 30)
+WHITE_OWED     = 1
+WHITE_LEFT_OUT = 2
+
 
 # ----------------------------------------------------------------------------
 # Pseudo-random source
@@ -269,6 +276,7 @@ class Frame:
         self.idle = idle
         self.dma_start_lag = dma_start_lag
         self.stall_frames = stall_frames
+        self.white_start = 0
         self.history_valid = True
         self.compare = True
         self.prev = None
@@ -299,6 +307,10 @@ def mark(frames):
         if code == OVERFLOW_FRAMES:
             for later in frames[index + 2:index + frame.stall_frames + 2]:
                 later.history_valid = False
+
+        # A frame owed after the stall or left out overflows, so the next one has no history
+        if frame.white_start and index + 1 < len(frames):
+            frames[index + 1].history_valid = False
 
         # A whole frame of filler is paid off before the one after it starts
         if code == OVERFLOW_LONG and index + 1 < len(frames):
@@ -359,42 +371,88 @@ def moving_share(frame):
 
 
 def check_stall(frames, index):
-    """Filler owed at every start that an OVERFLOW_FRAMES stall spans, and none at the next one."""
+    """White outcome of every start that an OVERFLOW_FRAMES stall or its filler reaches.
+
+    Every start that the stall spans must be owed or left out. Later starts that still find filler
+    owed, or seven owed starts waiting, are marked in white_start, and the first start that is
+    written directly ends the span. Each decision must hold with OWED_MARGIN to spare.
+    """
     last = index + frames[index].stall_frames
     require(frames[index].stall_frames > 0 and last + 1 < len(frames),
             f"the stall of frame {index} must be followed by the frames it spans and one more")
 
     # Raw starts F x L + idle apart, and the cycle at which each white word is written
     starts = [0]
-    for frame in frames[index:last + 1]:
+    for frame in frames[index:]:
         starts.append(starts[-1] + frame.config.frame_lines * frame.config.line_length + frame.idle)
     written = np.zeros(starts[-1], dtype=np.int64)
     firsts = []
-    for frame, start in zip(frames[index:last + 1], starts):
+    for frame, start in zip(frames[index:], starts):
         config = frame.config
         first = start + 2 * config.line_length + LATENCY_EXTRA + 1
         firsts.append(first)
         for y in range(config.height):
             written[first + y * config.line_length:first + y * config.line_length + config.width] += 1
     begin = firsts[0] + OWED_STALL_ROW * frames[index].config.line_length
-    release = firsts[-1] + OWED_RELEASE_BEATS
+    release = firsts[last - index] + OWED_RELEASE_BEATS
+    frame_of_first = {first: index + offset for offset, first in enumerate(firsts)}
 
-    # Words held and owed, from an empty FIFO when DMA stops taking them
+    # Words held and owed, in order, from an empty FIFO when DMA stops taking them. An owed start
+    # waits until fewer than a full FIFO of words are ahead of it.
     backlog = 0
-    owed_at_start = []
+    taken = 0
+    departed = 0
+    waiting = []
+    crossings = []
+    decisions = []
+    leaving_out = False
     paid_off = None
+    clean = None
     for cycle in range(begin, len(written)):
-        if cycle in firsts[1:]:
-            owed_at_start.append(backlog - WHITE_FIFO_WORDS)
-        backlog += written[cycle]
+        if cycle in frame_of_first:
+            number = frame_of_first[cycle]
+            leaving_out = len(waiting) >= OWED_STARTS
+            if leaving_out:
+                outcome = WHITE_LEFT_OUT
+            elif backlog >= WHITE_FIFO_WORDS:
+                outcome = WHITE_OWED
+                waiting.append(taken)
+            else:
+                outcome = 0
+            decisions.append((number, cycle, outcome, backlog - WHITE_FIFO_WORDS))
+            if outcome == 0:
+                clean = number
+                break
+        if not leaving_out:
+            backlog += written[cycle]
+            taken += written[cycle]
         if cycle >= release and backlog > 0:
             backlog -= 1
+            departed += 1
             if backlog == 0 and paid_off is None:
                 paid_off = cycle
-    require(min(owed_at_start) >= OWED_MARGIN, f"frame {index}: a start spanned by the stall is owed "
-            f"only {min(owed_at_start)} words of filler")
-    require(paid_off is not None and paid_off + OWED_MARGIN <= starts[-1],
-            f"frame {index}: filler is still owed at the raw start of frame {last + 1}")
+        while waiting and waiting[0] - departed < WHITE_FIFO_WORDS:
+            if len(waiting) == OWED_STARTS:
+                crossings.append(cycle)
+            waiting.pop(0)
+
+    # Outcomes, each with its margin
+    for number, cycle, outcome, owed in decisions:
+        nearest = min((abs(cycle - crossing) for crossing in crossings), default=OWED_MARGIN)
+        require(nearest >= OWED_MARGIN, f"frame {number} starts {nearest} cycles from a change "
+                f"between {OWED_STARTS - 1} and {OWED_STARTS} owed starts")
+        if outcome == WHITE_OWED:
+            require(owed >= OWED_MARGIN, f"frame {index}: the start of frame {number} is owed "
+                    f"only {owed} words of filler")
+        if number <= last:
+            require(outcome != 0, f"frame {index}: the start of frame {number} is spanned by the "
+                    f"stall but finds no filler owed")
+            frames[number].white_start = WHITE_LEFT_OUT if outcome == WHITE_LEFT_OUT else 0
+        else:
+            frames[number].white_start = outcome
+    require(clean is not None, f"frame {index}: filler is still owed at the last frame of the case")
+    require(paid_off is not None and paid_off + OWED_MARGIN <= starts[clean - index],
+            f"frame {index}: filler is still owed at the raw start of frame {clean}")
 
 
 # ----------------------------------------------------------------------------
@@ -521,6 +579,12 @@ def case_dma():
     owed_steps = [(2, [owed_wide] * 5),
                   (2, [owed_wide] * 2 + [owed_narrow] * 3),
                   (3, [owed_middle, owed_small, owed_wider] + [owed_middle] * 3)]
+
+    # The fourth stall spans nine starts. Seven are owed, across a commit from 24 to 20 columns, so
+    # six wait in the start queue behind the first, and the two 16-column frames after them are left
+    # out of the white stream. The 24-column frame after the stall still finds filler owed. Its
+    # width differs from those on either side, so that a frame too many or too few shows in tlast.
+    owed_steps += [(9, [owed_wider] * 4 + [owed_middle] * 4 + [owed_small] * 2 + [owed_wider, owed_middle])]
     owed = []
     for stall, configs in owed_steps:
         for position, config in enumerate(configs):
@@ -532,6 +596,8 @@ def case_dma():
                 frame.stall_frames = stall
                 owed.append(frame)
             frames.append(frame)
+    for frame in owed:
+        check_stall(frames, frames.index(frame))
     run("dma", frames)
 
     # Filtering after the cut and after the late frame
@@ -543,9 +609,6 @@ def case_dma():
     require(distinct(after_cut[0], prev=other), "the history of the frame after the cut leaves no trace")
     for frame in frames[codes.index(PREV_RESIZE) + 1:frames.index(owed[0])]:
         require(distinct(frame, history_valid=False), "an underrun after the late frame leaves no trace")
-
-    for frame in owed:
-        check_stall(frames, frames.index(frame))
     return frames
 
 
@@ -685,7 +748,7 @@ def frame_record(frame):
     record = [config.width, config.height, config.line_length, config.frame_lines,
               config.wmin, config.slope, config.sp_thr, config.hist_shift, *config.knots,
               int(frame.history_valid), int(frame.compare), frame.idle, frame.scenario,
-              frame.dma_start_lag, frame.stall_frames]
+              frame.dma_start_lag, frame.stall_frames, frame.white_start]
     return record + [0] * (model.FRAME_RECORD - len(record))
 
 

@@ -11,7 +11,7 @@ module tnr_tb;
   // ==========================================================================
 
   localparam int MAX_PIXELS       = 720 * 72 * 4;
-  localparam int MAX_FRAMES       = 64;
+  localparam int MAX_FRAMES       = 96;
   localparam int MAX_ROWS         = 16384;
   localparam int RECORD_WORDS     = 32;
   localparam int STATS_WORDS      = 17;
@@ -126,6 +126,10 @@ module tnr_tb;
   localparam int STATS_OPTIONAL = 1;
   localparam int STATS_EXACT    = 2;
   localparam int STATS_COUNT    = 3;
+
+  // White start of a frame where frame.hex word 29 does not tell it (word 30)
+  localparam int WHITE_OWED     = 1;
+  localparam int WHITE_LEFT_OUT = 2;
 
   // ==========================================================================
   // Clocks, resets and ports
@@ -254,6 +258,7 @@ module tnr_tb;
   int          frame_scenario   [MAX_FRAMES];
   int          dma_start_lag    [MAX_FRAMES];
   int          stall_frames     [MAX_FRAMES];
+  int          white_start      [MAX_FRAMES];
   bit          frame_compare    [MAX_FRAMES];
   int          pixel_base       [MAX_FRAMES];
   int          row_base         [MAX_FRAMES];
@@ -263,6 +268,7 @@ module tnr_tb;
   bit          data_checked     [MAX_FRAMES];
   bit          filler_allowed   [MAX_FRAMES];
   bit          filler_owed      [MAX_FRAMES];
+  bit          white_left_out   [MAX_FRAMES];
   bit          start_exact      [MAX_FRAMES];
   bit          bayer_required   [MAX_FRAMES];
   bit          white_required   [MAX_FRAMES];
@@ -619,6 +625,7 @@ module tnr_tb;
       frame_scenario[k] = int'(frame_records[base + 27]);
       dma_start_lag[k]  = int'(frame_records[base + 28]);
       stall_frames[k]   = int'(frame_records[base + 29]);
+      white_start[k]    = int'(frame_records[base + 30]);
       pixel_base[k]     = pixels;
       row_base[k]       = rows;
 
@@ -639,12 +646,23 @@ module tnr_tb;
         return;
       end
 
-      // Filler is owed at every start that an OVERFLOW_FRAMES stall spans, and the frame after the
-      // last of them must start on time and clean
-      scenario       = frame_scenario[k];
-      previous       = k > 0 ? frame_scenario[k - 1] : SCENARIO_NONE;
-      filler_owed[k] = overflow_into_next(previous) || k <= owed_through;
-      start_exact[k] = owed_through >= 0 && k <= owed_through + 1;
+      // Filler is owed at every start that an OVERFLOW_FRAMES stall spans and at each later start
+      // that word 30 marks owed. A frame that it marks left out, because seven owed starts were
+      // waiting, has no white at all. The frame after the last of them must start on time and clean.
+      scenario          = frame_scenario[k];
+      previous          = k > 0 ? frame_scenario[k - 1] : SCENARIO_NONE;
+      white_left_out[k] = white_start[k] == WHITE_LEFT_OUT;
+      filler_owed[k]    = overflow_into_next(previous) || k <= owed_through || white_start[k] != 0;
+      start_exact[k]    = owed_through >= 0 && k <= owed_through + 1;
+      if (white_start[k] != 0) begin
+        if (!start_exact[k] || !(white_start[k] inside {WHITE_OWED, WHITE_LEFT_OUT})) begin
+          abort_run($sformatf("frame %0d: white start %0d follows no stall or owed frame", k,
+                              white_start[k]));
+          return;
+        end
+        if (k > owed_through)
+          owed_through = k;
+      end
       if (scenario == SCENARIO_OVERFLOW_FRAMES) begin
         if (stall_frames[k] < 1 || k + stall_frames[k] + 1 >= frame_total) begin
           abort_run($sformatf("frame %0d: a stall over %0d frame starts needs that many frames and one more",
@@ -657,14 +675,14 @@ module tnr_tb;
       // Frames that lose part of their output are still checked where the outcome is exact
       data_checked[k]   = frame_compare[k] || overflow_scenario(scenario) || pixel_reset_scenario(scenario);
       filler_allowed[k] = overflow_scenario(scenario) || filler_owed[k];
-      white_required[k] = frame_compare[k] || overflow_scenario(scenario);
+      white_required[k] = (frame_compare[k] || overflow_scenario(scenario)) && !white_left_out[k];
       output_forbidden[k] = scenario == SCENARIO_START_TLAST;
 
       // A frame that sends no statistics can start F x L after the one before, ahead of that frame's checks
       back_to_back[k] = k > 0 && scenario == SCENARIO_START_TLAST;
-      bayer_required[k] = white_required[k] ||
+      bayer_required[k] = white_required[k] || white_left_out[k] ||
                           scenario inside {SCENARIO_RESET_IN_BLANK, SCENARIO_RESET_AT_END};
-      if (white_required[k])
+      if (white_required[k] || white_left_out[k])
         stats_mode[k] = STATS_EXACT;
       else if (scenario inside {SCENARIO_RESET_IN_BLANK, SCENARIO_RESET_AT_END})
         stats_mode[k] = STATS_OPTIONAL;
@@ -985,6 +1003,12 @@ module tnr_tb;
     white_active = 1'b0;
   endfunction
 
+  // Frames left out of the white stream are passed over in the Bayer order
+  function automatic void pass_left_out();
+    while (white_order_count < bayer_order_count && white_left_out[bayer_order[white_order_count]])
+      white_order_count++;
+  endfunction
+
   function automatic void start_white_frame();
     int k;
     k = bayer_order[white_order_count];
@@ -1013,12 +1037,14 @@ module tnr_tb;
     if (m_white_tuser) begin
       if (white_active)
         end_white_frame_early();
+      pass_left_out();
       if (white_order_count >= bayer_order_count) begin
         report_error($sformatf("white start of frame at cycle %0d before its Bayer frame", pixel_cycle));
         return;
       end
       start_white_frame();
     end else if (!white_active) begin
+      pass_left_out();
       if (white_order_count >= bayer_order_count) begin
         report_error($sformatf("white beat outside a frame at cycle %0d", pixel_cycle));
         return;
