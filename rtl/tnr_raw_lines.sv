@@ -39,6 +39,10 @@ module tnr_raw_lines (
   logic [4:0]         phase_next;
   logic signed [8:0]  word_next;
   logic signed [13:0] remaining_next;
+  logic               phase_read_now;
+  logic               phase_last_now;
+  logic               phase_top_now;
+  logic signed [13:0] last_column;
 
   assign column = $signed(slot_column);
 
@@ -60,8 +64,25 @@ module tnr_raw_lines (
     end
   end
 
+  // Phase tests
+  // The schedule tests phase_now against 18, 20 and 31. At a span's first
+  // slot phase_now is the column plus 21, so the tests read the column's low
+  // bits against 29, 31 and 10 instead, which keeps the adder off the paths
+  // from slot_column to the access enables.
   always_comb begin
-    if (phase_now == 5'(PIXELS - 1)) begin
+    if (span_first) begin
+      phase_read_now = (column < 0) && column[4:0] == 5'd29;
+      phase_last_now = (column < 0) && column[4:0] == 5'd31;
+      phase_top_now  = (column < 0) && column[4:0] == 5'd10;
+    end else begin
+      phase_read_now = phase_q == 5'(PIXELS - 3);
+      phase_last_now = phase_q == 5'(PIXELS - 1);
+      phase_top_now  = phase_q == 5'd31;
+    end
+  end
+
+  always_comb begin
+    if (phase_last_now) begin
       phase_next     = 5'd0;
       word_next      = word_now + 9'sd1;
       remaining_next = remaining_now - 14'sd21;
@@ -98,10 +119,13 @@ module tnr_raw_lines (
   logic       gather_write_q;
   logic [7:0] gather_address_q;
 
-  assign read_next    = span_valid && phase_next == 5'(PIXELS - 2) && remaining_next > 14'sd21;
-  assign cascade_next = span_valid && phase_next == 5'd0 && word_next >= 0 && remaining_next > 0;
-  assign gather_next  = span_valid && ((phase_next == 5'd0 && word_next >= 9'sd1 && remaining_next > 0)
-                                       || column + 14'sd1 == $signed({2'b00, width}));
+  // phase_next is PIXELS - 2 exactly after phase PIXELS - 3, and 0 after the
+  // last phase or after 31, where the 5-bit count wraps.
+  assign last_column  = $signed({2'b00, width}) - 14'sd1;
+  assign read_next    = span_valid && phase_read_now && remaining_next > 14'sd21;
+  assign cascade_next = span_valid && (phase_last_now || phase_top_now) && word_next >= 0 && remaining_next > 0;
+  assign gather_next  = span_valid && (((phase_last_now || phase_top_now) && word_next >= 9'sd1 && remaining_next > 0)
+                                       || column == last_column);
 
   always_ff @(posedge clk) begin
     if (rst) begin
