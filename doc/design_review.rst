@@ -341,6 +341,20 @@ The table gives every finding.
        35 after a commit of 17 x 10 in its blanking)
      - passes. Before the fix frames 30 to 32 and 36 to 38 set ``prev_underrun`` and DMA was left
        holding part of frames 32 and 38.
+   * - DR-28
+     - White filler across several frame starts
+     - Frames of 52 x 8. DMA holds ``m_white_tready`` low from row 5 of frame 0 to row 0 of frame 2.
+       The FIFO recorded one owed frame start, so frame 2's start was lost: none of its words carried
+       ``tuser``, and a narrower frame 2 took the width of frame 1 for its filler ``tlast``. The owed
+       count also wrapped after two full-size frames of stall.
+     - serious
+     - The owed starts are queued with their distances and widths, up to seven. A frame that starts
+       while seven wait is left out whole, which bounds the owed count to 26 bits.
+     - ``+test=dma``, frames 39 to 43 (two owed starts), 44 to 48 (the same with a narrower frame 46),
+       49 to 54 (three owed starts of three widths) and 55 to 66 (seven owed starts, frames 63 and 64
+       left out)
+     - passes. Before the fix frames 41, 46, 51 and 52 had no ``tuser`` and 46, 51 and 52 the wrong
+       ``tlast``.
 
 The status gives the testbench results at commit c06d9bd and, for DR-04, DR-11 and DR-12, the first full
 pass to GDS (runs.csv runs 17 and 20). DR-10 gives release 1.3's final database, whose tree was rebuilt
@@ -348,4 +362,5 @@ in release 1.1 for that target (runs/clock-structure.rst). DR-22 was a known wea
 after the freeze, with the failing ``+test=resync`` as the reason, and its status is that of the RTL with
 the fix. DR-23 to DR-26 were found in the RTL of release 1.1 and fixed for release 1.2, each with a
 failing case of ``+test=overlap`` as the reason (runs/functional-repairs.rst). DR-27 was found in the RTL
-of release 1.2 and fixed for release 1.3, with the failing frames of ``+test=dma`` as the reason.
+of release 1.2 and fixed for release 1.3, and DR-28 in the RTL of release 1.3 and fixed for release 1.4,
+each with failing frames of ``+test=dma`` as the reason.

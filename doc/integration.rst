@@ -66,12 +66,10 @@ Row 0 is needed from the start of raw row 1, so DMA has one line period from the
 fill the 32-word FIFO. From then on it must deliver one beat per clock during the lines, and it can run
 up to 32 beats ahead.
 
-A late or interrupted previous-white frame costs only that frame's filtering. The engine flags
-``prev_underrun`` or ``prev_marker``, passes the rest of the frame through with no temporal filtering,
-and drops beats up to the next ``tuser``. Beats of a late frame that are still to come when the next raw
-frame starts are taken and dropped ahead of that frame's own, which then underruns as well if its row 0
-is not in the FIFO by the start of raw row 1. A frame that arrives too late for its raw frame is dropped
-whole. A raw frame that the engine discards (an early start of frame, or one during the reload after a
+A late or interrupted previous-white frame that ends before the next raw frame starts costs only that
+frame's filtering. The engine flags ``prev_underrun`` or ``prev_marker``, passes the rest of the frame
+through with no temporal filtering, and drops beats up to the next ``tuser``. A frame that arrives too late
+for its raw frame is dropped whole. A raw frame that the engine discards (an early start of frame, or one during the reload after a
 pixel reset) is not counted, so the next previous-white frame is held until the next raw frame starts.
 
 Filtered white
@@ -83,7 +81,9 @@ blanking, as long as the FIFO does not fill. On average it must take one word pe
 A longer stall sets ``white_overflow`` and replaces the word that found the FIFO full, and every later
 word until the FIFO has caught up, by zero filler with correct ``tuser`` and ``tlast``. The next frame is
 then passed through with no temporal filtering. DMA should restart its write address on every ``tuser``,
-because a pixel reset or an abandoned frame can leave a frame short.
+because a pixel reset or an abandoned frame can leave a frame short. A stall over more than seven frame
+starts leaves whole frames out of the white stream, which then carries fewer frames than the Bayer
+stream.
 
 
 ================================

@@ -113,8 +113,10 @@ Filtered white
 The filtered white carries the same beats, sidebands and order as the Bayer stream, through a 33-word
 output FIFO. ``m_white_tvalid`` rises one cycle after a word is written into an empty FIFO, and DMA may
 hold ``m_white_tready`` low for any time. A word that finds the FIFO full is replaced, with every later
-word, by filler (data 0, correct ``tuser`` and ``tlast``) until no word is owed, and ``white_overflow`` is
-set. The filler can run on into the next frame.
+word, by filler (data 0, with the ``tuser`` and ``tlast`` of its position at its own frame's width) until no
+word is owed, and ``white_overflow`` is set. The filler can run on across several frame starts. A frame
+that starts while seven owed frame starts wait is left out of the white stream whole, and the stream goes
+on with the next frame that starts while fewer wait (specification, White FIFO overflow).
 
 
 =============

@@ -431,7 +431,8 @@ fate by the rules below.
   beats are discarded until a ``tuser`` beat.
 
 A late previous-white frame therefore never serves the raw frame after its own, and the stream returns to
-the right frame without a further error.
+the right frame without a marker error. Beats of a late frame still to come when the next raw frame starts
+are dropped at one a clock ahead of that frame's own, which underruns too if they leave its row 0 late.
 
 ``s_prev_tready`` is registered, because the 460 ps budgets on both sides leave no room for a path from
 ``tvalid`` to ``tready``, so a beat offered while ``tready`` is high is taken before its sidebands are
@@ -471,7 +472,7 @@ History of a whole frame
 A frame blends with weight 16 at every pixel, while its previous-white frame is still consumed and
 checked for pairing, when it is the first frame after a pixel reset, or when the previous frame's
 filtered white was not produced completely. That is the case when the previous frame was abandoned by a
-raw error, or when a white FIFO overflow replaced some of its words with filler. A raw frame that is
+raw error, or when a white FIFO overflow replaced some of its words with filler or left it out. A raw frame that is
 discarded as a whole does not count as a frame.
 
 White FIFO overflow
@@ -479,9 +480,17 @@ White FIFO overflow
 
 A filtered-white word that finds the output FIFO holding 33 words (32 places and the output register)
 overflows, whether or not a word leaves in the same cycle. That word and every later word are replaced, in
-order, by filler words (data 0 with the ``tuser`` and ``tlast`` of their position), which enter the FIFO as
-space frees, until none is owed. The error is sticky, and the next frame's history is invalid. The root
-gate stays open while filler is owed.
+order, by filler words (data 0 with the ``tuser`` and ``tlast`` of their position in their own frame, at
+the width applied to that frame), which enter the FIFO as space frees, until none is owed. The filler can
+run on across several frame starts. The error is sticky, and the next frame's history is invalid. The
+root gate stays open while filler is owed.
+
+The FIFO keeps the owed frame starts in order. The first counts down the filler words ahead of it, and up
+to six more wait in a queue, each with the number of owed words between it and the start before and with
+its frame's width. A frame whose first word arrives while seven owed starts wait (counted before that
+clock's write) is left out of the white stream as a whole. No word of it leaves, ``white_overflow`` is
+set, and the white stream goes on with the next frame that starts while fewer than seven wait. The limit
+is needed because DMA may stall for any time, and it bounds the owed count (see `Arithmetic widths`_).
 
 Raw errors
 ----------
@@ -570,6 +579,8 @@ t (blend)           16 x 8,191 = 131,056 in magnitude                           
 Wf                  between P and C', both at most 8,191                        13 bits
 D (remosaic)        avg and Wc both within 0 to 8,191                           14 bits
 Statistics          3,840 x 2,160 = 8,294,400 < 2^24                            24 bits
+Owed white words    7 frames and the rest of one more, 8 x 8,294,400 < 2^26      26 bits
+Owed in one frame   8,294,400 < 2^23 (a queued distance, the first countdown)   23 bits
 ==================  ==========================================================  ========
 
 The blend stays within 13 bits at every weight. With d = C' - P, the term (w x d + 8) >>> 4 is 0 at w = 0

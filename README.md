@@ -52,8 +52,6 @@ What is open (runs/eco-closure.rst, section 17, and runs/clock-structure.rst, se
   negative slack (run 115), but the stage itself still passes.
 - The free clock's root stages are a chain of four buffers at the pin, set on placement parasitics. On the
   routed database they leave the free side about 17 ps later than the gated side.
-- The rest of a late previous-white frame that is still arriving when the next raw frame starts can cost
-  that frame its filtering too (integration notes, DMA), and no bench run holds such a case.
 
 **RTL freeze is declared** on the RTL of commit c06d9bd, and the die outline was frozen with it. Each RTL
 change after the freeze had a failing test as its reason, and each is a row of the design review
@@ -152,6 +150,8 @@ Closed:
   19).
 - The hold stage's whole-die fallback, forced once on a scratch copy with planted shorts (run 93): it took
   the fallback after four rounds and routed the die with no violation.
+- The outcome of a late previous-white frame whose rest runs into the next raw frame is stated in the
+  specification's Previous-white pairing.
 
 Open:
 - The hold stage's swaps on a copy of the ECO's database apply only when it adds no cell. When hold
@@ -170,9 +170,6 @@ Open:
   hold stage falls back to that when its rounds leave markers.
 - The free clock's four root stages are matched on placement parasitics and leave the free side about 17 ps
   late on the routed database; a trunk built by hand with a spine up each channel was not written.
-- Beats of a late previous-white frame that are still to come when the next raw frame starts are taken
-  and dropped ahead of that frame's own, which then underruns as well if its row 0 is late (integration
-  notes, DMA). Scratch sweeps of the repaired RTL showed it, and no bench run holds such a case.
 - Three branches are reached by no run (sign-off coverage, run 117): the count's restart for a parked
   frame start with no beat waiting behind it, and the saturation of the motion count and of a histogram
   bin, which no frame that the 12-bit size registers allow can reach.
