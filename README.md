@@ -17,7 +17,19 @@ coloured by the unit that holds them, and the `clk_pix` tree from its buffers an
 placed database with its clock tree of an earlier build is runs/layout_cts.png (drawn by the same scripts),
 and the placed picture of run 9 is runs/layout_place.png.
 
-**Sign-off status.** Release 1.3 repairs the previous-white port's beat count (doc/design_review.rst,
+**Release 1.4, not yet signed off.** Main carries a repair of the white FIFO's filler (doc/design_review.rst,
+DR-28; runs/white-filler-repair.rst). The owed frame starts are queued with the width of their frames, up
+to seven, so every filler word carries the `tuser` and `tlast` of its position in its own frame, and a
+frame that starts while seven wait is left out of the white stream whole. Frames 39 to 66 of `+test=dma`
+cover two, three and seven owed starts, and frames 41, 46, 51 and 52 failed on release 1.3's RTL. All
+twelve bench runs pass on the repaired RTL, and sign-off's bench, coverage (100% of lines, 99.45% of
+branches) and mutants (30 of 30, 20 of 20 in control) pass on it. The access schedule of the raw line
+buffers was also rewritten for timing and proven equivalent, because the first two builds missed setup at
+one of its clock-gate enables (runs 121 and 122). The clean build of this RTL (run 123, `make signoff` of
+commit e11f8e7 from an empty build folder) was still running when this README was written, so release 1.4
+has no sign-off result yet. The picture, the targets table and the status below are those of release 1.3.
+
+**Sign-off status of release 1.3.** Release 1.3 repairs the previous-white port's beat count (doc/design_review.rst,
 DR-27; runs/prev-count-repair.rst). Every frame start that the port takes now restarts the count, and each
 count keeps the width with which it started, so a frame that DMA ends early, or the rest of a late frame
 that arrives after a new size is applied, costs only that frame's filtering. Frames 27 to 38 of the run
@@ -55,7 +67,9 @@ What is open (runs/eco-closure.rst, section 17, and runs/clock-structure.rst, se
 
 **RTL freeze is declared** on the RTL of commit c06d9bd, and the die outline was frozen with it. Each RTL
 change after the freeze had a failing test as its reason, and each is a row of the design review
-(doc/design_review.rst, DR-22 to DR-27). The die outline is 255.366 x 171.720 um (43,851 um2), with a
+(doc/design_review.rst, DR-22 to DR-28). The access schedule of the raw line buffers was also rewritten for
+timing after the freeze, with two failing builds as the reason, and proven equivalent to the RTL before it
+(runs/white-filler-repair.rst, section 4). The die outline is 255.366 x 171.720 um (43,851 um2), with a
 core of 251.046 x 167.400 um (3:2, 42,025 um2) that 54% utilization of cells and macros gives.
 
 ## Targets and results
@@ -152,8 +166,14 @@ Closed:
   the fallback after four rounds and routed the die with no violation.
 - The outcome of a late previous-white frame whose rest runs into the next raw frame is stated in the
   specification's Previous-white pairing.
+- The white FIFO's filler across frame starts (DR-28) in RTL, testbench and documents: frames 39 to 66 of
+  `+test=dma` failed on release 1.3's RTL where two or more starts were owed and pass on the repaired RTL
+  (runs/white-filler-repair.rst). Its layout is open (below).
 
 Open:
+- Release 1.4 (the white FIFO repair, DR-28) has no signed-off layout yet: runs 121 and 122 missed setup at
+  a clock-gate enable of the raw line buffers, and run 123, the clean build after the timing rewrite, had
+  not finished at this commit.
 - The hold stage's swaps on a copy of the ECO's database apply only when it adds no cell. When hold
   buffers are needed, the swapped cells' nets go to the held-wire rounds with the rest, which did not
   converge in run 105 and fell back to the whole-die route.
@@ -179,7 +199,7 @@ Open:
 
 ## Release 1.3
 
-Release 1.3 is the commit at the top of main that carries this README. Its RTL is that of commit 5b9a581,
+Release 1.3 is commit c42a136. Its RTL is that of commit 5b9a581,
 and its constraints and flow are those of release 1.2; the commits after 5b9a581 change the testbench,
 its cases, the records and the documents, none of which is a stage's input. Its build is run 117, one
 uninterrupted `make signoff` in a fresh clone of commit 2e84e9d with an empty build folder
