@@ -142,9 +142,9 @@ The table gives every finding.
      - No register is placed early or late. The enable flop is balanced and drives the gate directly,
        which leaves about 384 ps for its wire at the insertion limit.
      - clock tree run: gating check and skew script, including the enable flop and the macro clock pins
-     - passes on release 1.3's final database (run 117): the root gate's enable has +370.1 ps, the enable
-       flop sits at 250.2 ps, and the skew over all pixel-clock pins is 74.0 ps against 80 ps with
-       285.7 ps of insertion. Release 1.2 had 73.8 ps (run 112), release 1.1 70.0 ps (run 95),
+     - passes on release 1.4's final database (run 123): the root gate's enable has +347.1 ps, the enable
+       flop sits at 277.3 ps, and the skew over all pixel-clock pins is 69.5 ps against 80 ps with
+       310.4 ps of insertion. Release 1.3 had 74.0 ps (run 117), release 1.2 73.8 ps (run 112), release 1.1 70.0 ps (run 95),
        release 1.0 113.1 ps (run 86) and the first pass 133.8 ps (run 17)
    * - DR-11
      - Delay line counted inside the spatial filter
@@ -357,7 +357,7 @@ The table gives every finding.
        ``tlast``.
 
 The status gives the testbench results at commit c06d9bd and, for DR-04, DR-11 and DR-12, the first full
-pass to GDS (runs.csv runs 17 and 20). DR-10 gives release 1.3's final database, whose tree was rebuilt
+pass to GDS (runs.csv runs 17 and 20). DR-10 gives release 1.4's final database, whose tree was rebuilt
 in release 1.1 for that target (runs/clock-structure.rst). DR-22 was a known weakness at RTL freeze. Its fix came
 after the freeze, with the failing ``+test=resync`` as the reason, and its status is that of the RTL with
 the fix. DR-23 to DR-26 were found in the RTL of release 1.1 and fixed for release 1.2, each with a

@@ -229,12 +229,12 @@ View                              Content
 The timing models are written without port drivers, one corner a session, from the functional
 constraints. They carry the clock insertion delay inside the block, so the SoC balances its clock to
 the pins of the Liberty and not to the registers.
-On release 1.3 the mean ``clk_pix`` arrival at the port registers, from which the port budgets count, is
-244.6 ps at SS, 190.0 ps at TT and 160.5 ps at FF, and ``clk_reg``'s is 117.0 ps at SS (sign-off
-clocks, run 117). The views read back with VIEWS PASS, and the Liberty timing lies within 3.0 ps of
-flat timing at WC, 2.2 ps at TC and 1.7 ps at BC (``make views``, run 119).
-The block's worst hold slack inside it is +6.75 ps in the functional mode and in shift, both at FF
-(run 117). That margin is small, so the SoC's flat timing, with the block's SPEF and its own
+On release 1.4 the mean ``clk_pix`` arrival at the port registers, from which the port budgets count, is
+265.3 ps at SS, 206.8 ps at TT and 175.2 ps at FF, and ``clk_reg``'s is 118.6 ps at SS (sign-off
+clocks, run 123). The views read back with VIEWS PASS, and the Liberty timing lies within 2.9 ps of
+flat timing at WC, 2.1 ps at TC and 1.7 ps at BC (``make views``, run 127).
+The block's worst hold slack inside it is +7.0 ps in the functional mode and in shift, both at FF
+(run 123). That margin is small, so the SoC's flat timing, with the block's SPEF and its own
 surroundings, should check hold inside the block again and not rely on the Liberty views alone.
 
 
@@ -242,11 +242,11 @@ surroundings, should check hold inside the block again and not rely on the Liber
 Known Misses
 ============
 
-Release 1.3 meets every target of the specification on its final database (runs.csv run 117, one
-``make signoff`` from an empty build folder, which the whole sign-off run and the release run passed).
-The ``clk_pix`` tree has 285.7 ps of insertion delay at SS against 350 ps and 74.0 ps of skew against
-80 ps (release 1.2: 286.3 ps and 73.8 ps, run 112; release 1.0 missed both with 364.9 ps and 113.1 ps,
-run 86). The Liberty views carry the insertion delay, so the SoC's tree balances to it. The power
+Release 1.4 meets every target of the specification on its final database (runs.csv run 123, one
+``make signoff`` from an empty build folder, whose sign-off run passed every check but the record of
+figures, and which the release run passed after the record was renewed). The ``clk_pix`` tree has
+310.4 ps of insertion delay at SS against 350 ps and 69.5 ps of skew against 80 ps (release 1.3: 285.7 ps
+and 74.0 ps, run 117; release 1.0 missed both with 364.9 ps and 113.1 ps, run 86). The Liberty views carry the insertion delay, so the SoC's tree balances to it. The power
 figures rest on the abstract SRAM model, so they are estimates.
 
 

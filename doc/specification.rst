@@ -948,24 +948,24 @@ horizontal blanking is 30 cycles, and the gate closes for only the part left aft
 4,000 it closes for most of 160 cycles. The power report states the gate-closed share of a line in the
 run against that of the full-size line.
 
-The measured figures come from the final database of release 1.3 with its SPEF (runs.csv run 117, the
-uninterrupted ``make signoff`` at commit 2e84e9d, by ``scripts/power.sh``), and every one but the gated share
+The measured figures come from the final database of release 1.4 with its SPEF (runs.csv run 123, the
+uninterrupted ``make signoff`` at commit e11f8e7, by ``scripts/power.sh``), and every one but the gated share
 rests on the abstract SRAM model, so they are estimates. The table gives them against the targets.
 
 =========================  ===========================  ==========================
-Target                     Limit                        Measured (run 117)
+Target                     Limit                        Measured (run 123)
 =========================  ===========================  ==========================
-Full load                  recorded                     20.23 mW standard cells
-Idle                       15% of full load             5.7% (1.16 mW)
-Half rate                  60% of full load             53.8% (10.88 mW)
-Gated flops                at least 95%                 99.5% (9,459 of 9,506)
-Static scene               20% of full motion           12.7% (0.40 of 3.16 mW)
+Full load                  recorded                     20.74 mW standard cells
+Idle                       15% of full load             5.7% (1.18 mW)
+Half rate                  60% of full load             53.7% (11.13 mW)
+Gated flops                at least 95%                 99.5% (9,712 of 9,759)
+Static scene               20% of full motion           12.0% (0.37 of 3.12 mW)
 =========================  ===========================  ==========================
 
-Release 1.2 gave 20.26 mW, 5.8%, 53.8% and 12.4% (run 112), release 1.1 20.20 mW, 5.4%, 53.6% and 12.4%
+Release 1.3 gave 20.23 mW, 5.7%, 53.8% and 12.7% (run 117), release 1.2 20.26 mW, 5.8%, 53.8% and 12.4% (run 112), release 1.1 20.20 mW, 5.4%, 53.6% and 12.4%
 (run 95), and release 1.0 22.74 mW, 4.7%, 52.9% and 9.6% (run 86). Sign-off's clock power at full load
 fell from 7.45 mW in release 1.0 to 5.15 mW in release
-1.1 (5.17 mW in releases 1.2 and 1.3), while the idle figure stayed near 1.1 mW, so the idle share rose.
+1.1 (5.17 mW in releases 1.2 and 1.3, 5.83 mW in release 1.4), while the idle figure stayed near 1.1 mW, so the idle share rose.
 
 
 ====

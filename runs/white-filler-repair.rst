@@ -22,7 +22,7 @@ Frames     Sizes                                       N    Release 1.3
 39 to 43   52 x 8, L 76, F 11                          2    frame 41 has no ``tuser``
 44 to 48   as above, 32 x 8 committed before frame 46  2    frame 46 has no ``tuser``,
                                                             filler ``tlast`` at 52
-49 to 54   20 x 8, 16 x 8, 24 x 8, 20 x 8, L 40, F 11   3    frames 51 and 52 have no
+49 to 54   20, 16, 24 and 20 x 8, L 40, F 11           3    frames 51 and 52 have no
                                                             ``tuser``, wrong ``tlast``
 =========  ==========================================  ===  ==========================
 
@@ -155,3 +155,63 @@ part of the flow. The record also failed because the larger design
 moved its figures by more than 2% (35,505 synthesized cells against 34,661,
 7,667 um2 of cells against 7,459), so runs/signoff.csv was renewed from the
 release build.
+
+Run 123 is the clean build of e11f8e7: one uninterrupted ``make signoff
+THREADS=14 SIGNOFF_CORES=14`` in a fresh clone with an empty build folder,
+beside a local CI run and the record and release runs. The rewrite took the
+placement's worst setup from -27.5 ps to -2.1 ps and the clock tree's from
+-9.9 ps to +0.9 ps. The ECO's whole-die reroute left -14.4 ps on a
+noise-model register, which the hold stage's threshold swaps mended (+12.6
+ps). The hold stage's held-wire rounds left markers on two nets after four
+rounds, so it routed the whole die again, and its report then gave +2.9 ps of
+setup and +5.5 ps of hold.
+
+=================  ==============  ==============  ==============
+Stage              Run 121 WNS     Run 122 WNS     Run 123 WNS
+=================  ==============  ==============  ==============
+placement          -27.5 ps        -27.5 ps        -2.1 ps
+clock tree         -9.9 ps         -9.9 ps         +0.9 ps
+global route       +0.1 ps         +2.5 ps         +1.3 ps
+detailed route     -4.9 ps         -8.0 ps         +8.3 ps
+ECO                -3.5 ps         (stopped)       -14.4 ps
+hold stage, final  -3.5 ps         (stopped)       +2.9 ps
+=================  ==============  ==============  ==============
+
+Its sign-off run passed every check but record (27 passed), whose three
+misses were the figures that the larger design moved:
+
+.. code-block:: text
+
+   fail cell_area_um2: 7785.7, recorded as 7458.7 (within 149)
+   fail timed_endpoints: 44280, recorded as 42982 (within 860)
+   fail wire_length_um: 2.9929e+05, recorded as 2.8833e+05 (within 5.77e+03)
+   SIGNOFF FAIL blanding_tnr (not signed off): 27 passed; failed: record
+
+A ``signoff run --only size,placement,routing,slack,power,constrained,exceptions
+--record`` on run 123's database renewed runs/signoff.csv (run 124, commit
+19beb7b), and the release run read that file (run 125): SIGNOFF PASS under the
+release bars, 29 passed, with the locked limits compared and record 18 of 18.
+The views read back with VIEWS PASS, and the Liberty lies within 2.9 ps of
+flat timing (run 127).
+
+5. Results
+----------
+
+=================================  ===================  =====================
+Check                              Release 1.3 (117)    Release 1.4 (123)
+=================================  ===================  =====================
+``+test=dma``, frames 39 to 66     BENCH FAIL (RTL)     BENCH PASS
+bench runs in sign-off             12 of 12             12 of 12
+coverage, lines and branches       100%, 99.4%          100%, 99.5%
+mutants, all and control           30 of 30, 20 of 20   30 of 30, 20 of 20
+gate simulation, both netlists     24 of 24             24 of 24
+setup, func SS                     +19.2 ps             +2.9 ps
+hold, FF                           +6.75 ps             +7.0 ps
+clk_pix insertion, skew            285.7 ps, 74.0 ps    310.4 ps, 69.5 ps
+synthesized cells                  34,788               35,288
+cell area                          7,462.0 um2          7,785.7 um2
+=================================  ===================  =====================
+
+Not checked: the scratch unit bench and the equivalence script are not part
+of the repository, and no bench run reaches a stall long enough to wrap the
+26-bit owed count's bound, which follows from the frame sizes alone.

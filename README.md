@@ -11,35 +11,28 @@ doc/interface.rst, the integration notes doc/integration.rst and the design revi
 
 ![Final layout: macros, cells by unit and the clk_pix tree](runs/layout_final.png)
 
-The picture is the final database of run 117 (the clean build of release 1.3 at commit 2e84e9d), drawn by
-`make picture` (scripts/layout_final.py, run 119): the six line-buffer macros, the standard cells
+The picture is the final database of run 123 (the clean build of release 1.4 at commit e11f8e7), drawn by
+`make picture` (scripts/layout_final.py, run 127): the six line-buffer macros, the standard cells
 coloured by the unit that holds them, and the `clk_pix` tree from its buffers and gates to their loads. The
 placed database with its clock tree of an earlier build is runs/layout_cts.png (drawn by the same scripts),
 and the placed picture of run 9 is runs/layout_place.png.
 
-**Release 1.4, not yet signed off.** Main carries a repair of the white FIFO's filler (doc/design_review.rst,
+**Sign-off status.** Release 1.4 repairs the white FIFO's filler across frame starts (doc/design_review.rst,
 DR-28; runs/white-filler-repair.rst). The owed frame starts are queued with the width of their frames, up
 to seven, so every filler word carries the `tuser` and `tlast` of its position in its own frame, and a
 frame that starts while seven wait is left out of the white stream whole. Frames 39 to 66 of `+test=dma`
-cover two, three and seven owed starts, and frames 41, 46, 51 and 52 failed on release 1.3's RTL. All
-twelve bench runs pass on the repaired RTL, and sign-off's bench, coverage (100% of lines, 99.45% of
-branches) and mutants (30 of 30, 20 of 20 in control) pass on it. The access schedule of the raw line
-buffers was also rewritten for timing and proven equivalent, because the first two builds missed setup at
-one of its clock-gate enables (runs 121 and 122). The clean build of this RTL (run 123, `make signoff` of
-commit e11f8e7 from an empty build folder) was still running when this README was written, so release 1.4
-has no sign-off result yet. The picture, the targets table and the status below are those of release 1.3.
-
-**Sign-off status of release 1.3.** Release 1.3 repairs the previous-white port's beat count (doc/design_review.rst,
-DR-27; runs/prev-count-repair.rst). Every frame start that the port takes now restarts the count, and each
-count keeps the width with which it started, so a frame that DMA ends early, or the rest of a late frame
-that arrives after a new size is applied, costs only that frame's filtering. Frames 27 to 38 of the run
-`+test=dma` failed on release 1.2's RTL and pass on the repaired RTL and on both netlists. The build is
-one uninterrupted `make signoff THREADS=14 SIGNOFF_CORES=14` in a fresh clone of commit 2e84e9d with an
-empty build folder (run 117; runs/release-build.rst, section 22). Its sign-off run ended **SIGNOFF PASS**
-(28 passed; lock, frozen, antenna, rebuilt, levels and faults not applicable), and the project's own
-checks and their bad-input runs passed. The release run on run 117's build (run 118, with the locked
-limits compared) ended **SIGNOFF PASS** under the release bars (29 passed). `make views` read every view back with
-VIEWS PASS (run 119). signoff/pending is empty.
+cover two, three and seven owed starts. Frames 41, 46, 51 and 52 failed on release 1.3's RTL, and every
+run passes on the repaired RTL and on both netlists. The access schedule of the raw line buffers was also
+rewritten for timing and proven equivalent, because the first two builds of the repair missed setup at one
+of its clock-gate enables (runs 121 and 122). The build is one uninterrupted `make signoff THREADS=14
+SIGNOFF_CORES=14` in a fresh clone of commit e11f8e7 with an empty build folder (run 123). Its sign-off
+run passed every check but record (27 passed), which failed because the larger design moved three figures
+by more than 2% from release 1.3's runs/signoff.csv (cell area, timed endpoints, wire length). The file was
+renewed from run 123's database (run 124). The release run on run 123's build (run 125, with the locked limits compared and the renewed record) ended **SIGNOFF PASS** under the release bars (29 passed; frozen, antenna, rebuilt, levels and faults not applicable). The project's own checks and their bad-input
+runs passed in run 123. `make views` read every view back with VIEWS PASS (run 127). signoff/pending is
+empty. The hold stage of run 123 fell back to a whole-die route (markers stayed on 2 nets after four
+rounds). Nothing repairs hold after that route, but the stage's report gave +5.5 ps and sign-off +7.0 ps,
+so no repair was needed.
 
 The ECO's whole-die reroute moves clock and signal wires by tens of picoseconds, which the first builds of
 release 1.2's RTL showed as setup misses at clock-gate enables, an 81.5 ps `clk_pix` skew and one 370.9 ps
@@ -59,7 +52,7 @@ What is open (runs/eco-closure.rst, section 17, and runs/clock-structure.rst, se
 
 - The hold stage's fallback to a whole-die route was forced once on a scratch copy (run 93). It took the
   fallback and routed with no violation, but ended with hold at -3.7 ps in its own report, since nothing
-  repairs hold after that route. No release build fell back. The project's check `make stage-slack`
+  repairs hold after that route. Release 1.4's build (run 123) fell back too and ended at +5.5 ps. The project's check `make stage-slack`
   (part of `make checks`, so of `make signoff`) now fails a build whose hold stage or finish report has
   negative slack (run 115), but the stage itself still passes.
 - The free clock's root stages are a chain of four buffers at the pin, set on placement parasitics. On the
@@ -75,39 +68,39 @@ core of 251.046 x 167.400 um (3:2, 42,025 um2) that 54% utilization of cells and
 ## Targets and results
 
 The table gives each target of the specification against the latest measured figure, with the run that
-made it. Sign-off figures come from run 117 (the whole `signoff run` inside the clean `make signoff` of release
-1.3), the project's own checks from the same run on the same database with its SPEF, and the views from
-run 119 (`make views` on that build).
+made it. Sign-off figures come from run 123 (the whole `signoff run` inside the clean `make signoff` of release
+1.4), the project's own checks from the same run on the same database with its SPEF, and the views from
+run 127 (`make views` on that build).
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| Throughput | 1 pixel a cycle | 1.0000 | sign-off bench, run 117 | met |
-| Latency past two line periods | at most 48 cycles, fixed | 24, same for every pixel | sign-off bench and goals, run 117 | met |
-| Output bit-exact against the model | every compared beat | all twelve runs pass | sign-off bench, run 117 | met |
-| Gate simulation, synthesized and final netlists | every run passes | 24 of 24 items | sign-off gatesim, run 117 | met |
-| Size | about 35,000 cells with scan (ceiling 70,000) | 34,788 synthesized, 52,017 placed with the flow's buffers | sign-off size and placement, run 117 | within the ceiling |
-| Line and branch coverage | at least 90% each | 100% of lines, 99.4% of branches (517 of 520) | sign-off coverage, run 117 | met |
-| Mutants | 26 of 30, 14 of 20 in control | 100% and 100% | sign-off mutants, run 117 | met |
-| Setup, both modes, SS | no negative slack | +19.2 ps (func, `applied` to a raw line address register), +589.3 ps (shift) | sign-off slack, run 117 | met |
-| Hold, both modes, SS and FF | no negative slack | +6.75 ps at FF (func and shift, into a raw line macro's write data), +42.5 ps at SS (func) | sign-off slack, run 117 | met |
-| Clock-pin slew at TT | at most 60 ps | 34.7 ps at most | sign-off clocks, run 117 | met |
-| Port-register skew, clk_pix | within 5% of the period (46.3 ps) | 32.7 ps at SS | sign-off clocks, run 117 | met |
-| clk_pix insertion delay | at most 350 ps | 285.7 ps | scripts/physical.tcl, run 117 | met |
-| clk_pix skew | within 80 ps | 74.0 ps, enable flop and macros included | scripts/physical.tcl, run 117 | met |
-| clk_reg insertion, skew | 350 ps, 80 ps | 134.9 ps, 27.5 ps | scripts/physical.tcl, run 117 | met |
-| Root gate enable slack | at least 0 | +370.1 ps | scripts/physical.tcl, run 117 | met |
-| SLVT share | under 32% of cells | 2.4% | scripts/physical.tcl, run 117 | met |
-| Static IR drop | within 2% per rail | VDD 0.91% (6.37 mV), VSS 0.82% (5.72 mV) | sign-off ir, run 117 | met |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | met (worst slew 294 ps against 320 ps at SS) | sign-off electrical, run 117 | met |
-| Router violations, opens, LVS | none | 0, 0 of 53,647 nets, LVS pass | sign-off routing and lvs, run 117 | met |
-| DRC | no error | 0 (258 rules of the deck ran; 58,777 markers of the deck's stock classes, which sign-off sets aside) | sign-off drc, run 117 | met |
-| Outline | die at most 43,851.5 um2 (sign-off goal) | 43,851 um2, 57.9% utilization after the flow's buffers | sign-off goals and placement, run 117 | met |
-| Full-load power | (figure) | 20.23 mW standard cells at TT (estimate); sign-off's total with the macros' model 34.22 mW | scripts/power.sh and sign-off power, run 117 | recorded |
-| Idle power | at most 15% of full load | 5.7% (1.16 mW, estimate) | scripts/power.sh, run 117 | met, estimate |
-| Half-rate power | at most 60% of full load | 53.8% (10.88 mW, estimate) | scripts/power.sh, run 117 | met, estimate |
-| Flops behind a clock gate | at least 95% | 99.5% (9,459 of 9,506) | scripts/power.sh, run 117 | met |
-| Static-scene spatial power | at most 20% of full motion | 12.7% (0.40 of 3.16 mW, estimate) | scripts/power.sh, run 117 | met, estimate |
-| Liberty against flat timing | (recorded) | at most 3.0 ps (WC, on `m_white_tuser` clock to output), 2.2 (TC), 1.7 (BC) | make views, run 119 | recorded |
+| Throughput | 1 pixel a cycle | 1.0000 | sign-off bench, run 123 | met |
+| Latency past two line periods | at most 48 cycles, fixed | 24, same for every pixel | sign-off bench and goals, run 123 | met |
+| Output bit-exact against the model | every compared beat | all twelve runs pass | sign-off bench, run 123 | met |
+| Gate simulation, synthesized and final netlists | every run passes | 24 of 24 items | sign-off gatesim, run 123 | met |
+| Size | about 35,000 cells with scan (ceiling 70,000) | 35,288 synthesized, 54,811 placed with the flow's buffers | sign-off size and placement, run 123 | within the ceiling |
+| Line and branch coverage | at least 90% each | 100% of lines, 99.5% of branches (544 of 547) | sign-off coverage, run 123 | met |
+| Mutants | 26 of 30, 14 of 20 in control | 100% and 100% | sign-off mutants, run 123 | met |
+| Setup, both modes, SS | no negative slack | +2.9 ps (func, `current_centre` to a noise-model register), +584.2 ps (shift) | sign-off slack, run 123 | met |
+| Hold, both modes, SS and FF | no negative slack | +7.0 ps at FF (func and shift, into a raw line macro's write data), +39.9 ps at SS (func) | sign-off slack, run 123 | met |
+| Clock-pin slew at TT | at most 60 ps | 41.5 ps at most | sign-off clocks, run 123 | met |
+| Port-register skew, clk_pix | within 5% of the period (46.3 ps) | 34.2 ps at SS | sign-off clocks, run 123 | met |
+| clk_pix insertion delay | at most 350 ps | 310.4 ps | scripts/physical.tcl, run 123 | met |
+| clk_pix skew | within 80 ps | 69.5 ps, enable flop and macros included | scripts/physical.tcl, run 123 | met |
+| clk_reg insertion, skew | 350 ps, 80 ps | 138.3 ps, 31.3 ps | scripts/physical.tcl, run 123 | met |
+| Root gate enable slack | at least 0 | +347.1 ps | scripts/physical.tcl, run 123 | met |
+| SLVT share | under 32% of cells | 2.5% | scripts/physical.tcl, run 123 | met |
+| Static IR drop | within 2% per rail | VDD 0.93% (6.50 mV), VSS 0.82% (5.76 mV) | sign-off ir, run 123 | met |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | met (worst slew 304 ps against 320 ps at SS) | sign-off electrical, run 123 | met |
+| Router violations, opens, LVS | none | 0, 0 of 56,441 nets, LVS pass | sign-off routing and lvs, run 123 | met |
+| DRC | no error | 0 (258 rules of the deck ran; 58,825 markers of the deck's stock classes, which sign-off sets aside) | sign-off drc, run 123 | met |
+| Outline | die at most 43,851.5 um2 (sign-off goal) | 43,851 um2, 58.4% utilization after the flow's buffers | sign-off goals and placement, run 123 | met |
+| Full-load power | (figure) | 20.74 mW standard cells at TT (estimate); sign-off's total with the macros' model 34.74 mW | scripts/power.sh and sign-off power, run 123 | recorded |
+| Idle power | at most 15% of full load | 5.7% (1.18 mW, estimate) | scripts/power.sh, run 123 | met, estimate |
+| Half-rate power | at most 60% of full load | 53.7% (11.13 mW, estimate) | scripts/power.sh, run 123 | met, estimate |
+| Flops behind a clock gate | at least 95% | 99.5% (9,712 of 9,759) | scripts/power.sh, run 123 | met |
+| Static-scene spatial power | at most 20% of full motion | 12.0% (0.37 of 3.12 mW, estimate) | scripts/power.sh, run 123 | met, estimate |
+| Liberty against flat timing | (recorded) | at most 2.9 ps (WC, on `m_white_tdata` clock to output), 2.1 (TC), 1.7 (BC) | make views, run 127 | recorded |
 
 The power figures are standard cells only at TT, from bench activity replayed on the routed netlist with its
 extracted SPEF (workload: the first power frame of the workload run, 56,250 cycles; idle: the 30,000 cycles
@@ -166,23 +159,24 @@ Closed:
   the fallback after four rounds and routed the die with no violation.
 - The outcome of a late previous-white frame whose rest runs into the next raw frame is stated in the
   specification's Previous-white pairing.
-- The white FIFO's filler across frame starts (DR-28) in RTL, testbench and documents: frames 39 to 66 of
-  `+test=dma` failed on release 1.3's RTL where two or more starts were owed and pass on the repaired RTL
-  (runs/white-filler-repair.rst). Its layout is open (below).
+- The white FIFO's filler across frame starts (DR-28): frames 39 to 66 of `+test=dma` failed on release
+  1.3's RTL where two or more starts were owed and pass on the repaired RTL and both netlists
+  (runs/white-filler-repair.rst, run 123).
+- One uninterrupted clean `make signoff` of release 1.4 (commit e11f8e7) from an empty build folder (run
+  123, 2 h 23 min 16 s beside other jobs): every sign-off check but record passed, and the project's own checks and their
+  bad-input runs passed; runs/signoff.csv renewed from its database (run 124); the release run on the same build, with the locked limits compared: SIGNOFF PASS (run 125); its views
+  read back with VIEWS PASS (run 127).
 
 Open:
-- Release 1.4 (the white FIFO repair, DR-28) has no signed-off layout yet: runs 121 and 122 missed setup at
-  a clock-gate enable of the raw line buffers, and run 123, the clean build after the timing rewrite, had
-  not finished at this commit.
 - The hold stage's swaps on a copy of the ECO's database apply only when it adds no cell. When hold
   buffers are needed, the swapped cells' nets go to the held-wire rounds with the rest, which did not
   converge in run 105 and fell back to the whole-die route.
 - The early-leaf step compares derated arrivals with a bound scaled by the 5% derate, so it only
   approximates the physical check's figure.
 - After the fallback the hold stage does not repair hold again: run 93 ended at -3.7 ps in the stage's own
-  report while the stage passed. No release build fell back. `make stage-slack` (scripts/stage_slack.py,
+  report while the stage passed. Release 1.4's build (run 123) fell back, with hold at +5.5 ps. `make stage-slack` (scripts/stage_slack.py,
   in `make checks`) reads the hold stage's and the finish's reports and fails on any negative slack, and its
-  bad-input run rejects a copy of the report with run 93's -3.7 ps (run 115). It passed inside run 117's
+  bad-input run rejects a copy of the report with run 93's -3.7 ps (run 115). It passed inside run 123's
   `make signoff`. The stage still writes its stamp and does not repair the miss.
 - The held-wire reroute is blind to corner spacing against the held wiring (the router's checker applies
   that rule only between ordinary nets; runs/corner-spacing-probe.tcl, run 80), so its rounds can grow
@@ -190,12 +184,30 @@ Open:
   hold stage falls back to that when its rounds leave markers.
 - The free clock's four root stages are matched on placement parasitics and leave the free side about 17 ps
   late on the routed database; a trunk built by hand with a spine up each channel was not written.
-- Three branches are reached by no run (sign-off coverage, run 117): the count's restart for a parked
+- Three branches are reached by no run (sign-off coverage, run 123): the count's restart for a parked
   frame start with no beat waiting behind it, and the saturation of the motion count and of a histogram
   bin, which no frame that the 12-bit size registers allow can reach.
+- The white sink of the testbench shows a frame wrongly left out of the white stream only through the
+  `tlast`, data and frame-order errors of the frames around it, and the case generator's model of the
+  white FIFO is not cycle-exact, so its sequences keep 16 words or cycles of margin at every decision.
+- The scratch unit bench of the white FIFO (400 seeds) and the equivalence run of the raw line buffers'
+  rewrite are recorded in runs/white-filler-repair.rst but are not part of the repository or of CI.
 - A placement that follows the data flow (moderate density with regions or padding for the hot units) was
   not tried: global route uses 12.5% of the routing resources with no overflow (run 95), so it cannot judge
   the change, and only a detailed route can.
+
+## Release 1.4
+
+Release 1.4 is the commit at the top of main that carries this README. Its RTL and flow are those of
+commit e11f8e7, which adds the raw line buffers' rewritten access schedule to the white FIFO repair of
+commit 5b974d8 and the global-route setup margin of commit 02ff59a. The commits after e11f8e7 change
+records, documents and runs/signoff.csv, none of which is a stage's input. Its build is run 123, one
+uninterrupted `make signoff` in a fresh clone of commit e11f8e7 with an empty build folder
+(runs/white-filler-repair.rst, section 4); its sign-off run is the one inside run 123, its record run run
+124, its release run run 125 and its views run 127. Release 1.3 had no ECO script or patch outside its
+flow, so none is left over, and the flow's own ECO and hold stages found every object by query again. To
+rebuild it, give the three commands under Release 1.1 in a fresh checkout of this commit with an empty
+build folder; the sign-off run inside `make signoff` then compares with the renewed runs/signoff.csv.
 
 ## Release 1.3
 
@@ -265,7 +277,7 @@ reroute's router-verdict check and its database check on bad inputs (`reroute-ch
 | `make views` | every hand-off view (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, the SDC of each mode, the model) read back in fresh sessions, and the Liberty compared with flat timing |
 | `make views-bad` | the read-back on a copy of the views with a truncated LEF, which must fail |
 | `make picture` | the final layout picture (build/blanding_tnr/layout_final.png) |
-| `make signoff` | every stage to GDS, then the whole `signoff run`, the project's checks and their bad-input runs (at fourteen threads, run 117: synthesis to global route 11 min, route 16 min, ECO with its whole-die reroute 18 min, hold stage 3 min, finish 4 min, then the whole sign-off run, the floorplan check and the project's checks 22 min, 1 h 14 min in all; run 116, beside testbench jobs, took 1 h 25 min, and release 1.2 1 h 38 min, run 112) |
+| `make signoff` | every stage to GDS, then the whole `signoff run`, the project's checks and their bad-input runs (at fourteen threads, run 123 beside a CI run and the record and release runs: synthesis to global route 18 min, route 21 min, ECO with its whole-die reroute 25 min, hold stage with its whole-die fallback 43 min, finish 5 min, then the whole sign-off run, the floorplan check and the project's checks 31 min, 2 h 23 min in all; release 1.3 took 1 h 14 min with no fallback and nothing beside it, run 117) |
 | `make checks`, `make checks-bad` | scan flush, four-state check, physical report, power and the slack in the hold stage's and the finish's reports (`stage-slack`), and their bad-input runs |
 
 Databases are saved after every stage in build/blanding_tnr. The build folder is meant to be a link to a
